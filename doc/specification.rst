@@ -1,0 +1,506 @@
+Itaugua-TDEC specification
+==========================
+
+Itaugua-TDEC is the 8-VSB equalizer and ATSC-M/H turbo decoder block of a
+handheld mobile-TV demodulator. It takes one 10-bit real sample per symbol
+from the front end's carrier and timing recovery, equalizes it with a
+decision-feedback equalizer, and decodes the serially concatenated code on it
+with an inner and an outer soft-in soft-out decoder (SISO). The decoded bytes
+and a status packet per block leave on the east edge for the Reed-Solomon
+frame decoder.
+
+The block is one flat level, ``tdec``, in sky130hd with seven
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros, one 86.10 MHz clock (``clk``,
+11.61 ns, eight clocks per symbol) and full scan. Every register is clocked by
+the rising edge of ``clk``.
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Port timing and packet formats are in
+:doc:`interface`.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   in_* --> ingress --> equalizer --> symbol buffers u_sym0..2
+                                          |
+                                          v
+                     +------------ inner SISO <------+
+                     |                               |
+                     v                               |
+              extrinsic pages u_ext0..3 <--> interleaver
+                     ^                               |
+                     |                               v
+                     +------------ outer SISO -------+--> byte packer --> out_*
+
+A block is 1,024 symbols and arrives in 8,192 cycles. The equalizer writes
+one 6-bit soft symbol per symbol into one of three symbol buffers. After the
+block has ended, the two SISOs run five inner-outer iterations on it (ten
+passes), exchanging 8-bit extrinsic values through the block's two extrinsic
+pages. The last outer pass gives the decoded bits, which the byte packer sends
+out a fixed number of cycles after the block's last symbol. Two blocks are in
+flight at any time, one in each SISO.
+
+Constants
+---------
+
+The names below are used by the RTL, the model (``model/params.py``) and the
+testbench.
+
+=====================  =======  ==================================================
+Name                   Value    Meaning
+=====================  =======  ==================================================
+``BLOCK_SYMBOLS``      1,024    symbols per block
+``SYMBOL_CYCLES``      8        cycles per symbol at the nominal sample rate
+``FF_TAPS``            24       feedforward taps
+``FB_TAPS``            64       feedback taps (parameter, 48 to 96 in steps of 8)
+``CURSOR``             10       feedforward tap that holds the cursor
+``SLOT_DELAY`` (D)     128      cycles from a block's last sample to its slot 0
+``SLOT_LENGTHS``       1,638, 1,638, 1,638, 1,639, 1,639, repeated for slots 5 to 9
+``BYTE_DELAY`` (P)     256      cycles from the start of slot 9 to the first data byte
+``LATENCY``            15,129   D + slots 0 to 8 (14,745) + P
+``PASS_LIMIT``         1,500    cycles a pass may take, from its slot's start
+``WINDOW``             32       trellis steps per window, both SISOs
+``STREAMS``            12       trellis streams of the inner code
+``ITERATIONS``         5        inner-outer iterations per block
+``STATUS_BYTES``       8        bytes in a status packet
+=====================  =======  ==================================================
+
+Clocking and reset
+------------------
+
+``clk`` runs at 86.10 MHz in mode ``func``. In mode ``shift`` the same port
+carries the 25 MHz scan clock ``scan_clk``. The front end's symbol clock is
+not locked to ``clk``: 86.10 MHz is 24 ppm above eight times 10.762238 Msym/s,
+so samples arrive eight cycles apart with a nine-cycle gap about once every
+5,000 symbols.
+
+``rst_n`` asserts asynchronously and is released through the two-flop
+synchronizer ``tdec_reset_sync``. With ``test_mode`` high the internal reset
+follows ``rst_n`` directly. The design has one clock domain, so a reset clears
+the whole block: blocks in flight are lost, the equalizer returns to its
+initial coefficients, the configuration returns to its defaults and the
+sequence number restarts at 0. The SRAMs are not cleared. No SRAM word is read
+before it has been written after reset (see `Memories`_).
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
+``tdec_clock_gate``. Their test enable is ``scan_en``, so that every gated
+register shifts in scan mode.
+
+Ingress and configuration
+-------------------------
+
+The input flops sit directly behind the pins. A word with ``in_valid`` high
+and ``in_cfg`` low is a sample, and one with ``in_cfg`` high is a
+configuration word. ``in_sync`` is read only with a sample and marks the first
+symbol of a block.
+
+Sample rules
+~~~~~~~~~~~~
+
+* A sample that arrives fewer than eight cycles after the previous accepted
+  sample is dropped. The block being received is marked with a spacing error
+  and will be discarded at its end.
+* A sample with ``in_sync`` starts a new block at position 0. If the previous
+  block had fewer than 1,024 samples it is discarded (early sync).
+* The 1,024th sample of a block ends it. The block is then offered to the
+  scheduler (see `Block acceptance`_).
+* Samples that belong to no block (before the first ``in_sync`` after reset,
+  or after the 1,024th sample without a new ``in_sync``) still pass through
+  the equalizer, because its filters need them, but their soft symbols are not
+  written. They set the flag ``outside`` in the next status packet.
+
+Configuration words
+~~~~~~~~~~~~~~~~~~~
+
+``in_data[9:7]`` is the tag and ``in_data[6:0]`` the value. A configuration
+word is stored in a pending register and takes effect for the block that
+starts with the next ``in_sync``. For the equalizer settings this means from
+the first soft symbol of that block on (the equalizer's output lags its input
+by ``CURSOR`` samples). A word arriving while two blocks are in flight never
+changes them.
+
+===  ================  =========  ========  ==============================================
+Tag  Name              Bits       Default   Effect
+===  ================  =========  ========  ==============================================
+0    ``ff_step``       [3:0]      12        feedforward step shift (mu_ff)
+1    ``fb_step``       [3:0]      11        feedback step shift (mu_fb)
+2    ``outer_rate``    [0]        0         0: rate 1/2, 1: rate 1/4
+3    ``training``      [0]        0         1: blocks carry the training sequence
+4    ``adapt``         [0]        1         0: coefficients are frozen
+5    ``eq_restart``    none       none      coefficients return to their initial values
+                                            at the next block's first soft symbol
+6-7  reserved                               ignored
+===  ================  =========  ========  ==============================================
+
+Tags 0 to 4 are held until changed. Tag 5 acts once.
+
+Equalizer
+---------
+
+The equalizer is a decision-feedback equalizer with ``FF_TAPS`` feedforward
+taps on the samples and ``FB_TAPS`` feedback taps on past decisions. It is
+time-multiplexed over the eight clocks of a symbol, three feedforward and
+``FB_TAPS/8`` feedback taps a clock, and starts its sequence on each accepted
+sample. A sample that arrives while the sequence of the previous one is still
+running waits in a one-entry holding register.
+
+Arithmetic
+~~~~~~~~~~
+
+Let ``x[n]`` be the n-th sample into the equalizer (10-bit two's complement,
+level L of the 8-level alphabet nominally at 32 L) and ``m = n - CURSOR`` the
+symbol whose output is computed with sample n. All shifts are arithmetic
+(floor), all products exact.
+
+* ``acc_ff = sum(c[k] * x[n-k], k = 0..23)``, ``y_ff = acc_ff >>> 14``.
+* ``acc_fb = sum(b[j] * d[m-j], j = 1..FB_TAPS)``, ``y_fb = acc_fb >>> 8``.
+* ``y[m] = sat12(y_ff - y_fb)``, range -2,048 to 2,047.
+* Slicer: ``q[m] = clamp(2 * floor(y[m] / 64) + 1, -7, 7)``.
+* Reference ``d[m]``: the training level ``t[p]`` at block position p in a
+  training block, else ``q[m]``. The feedback taps use ``d``.
+* Error ``e[m] = sat10(32 * d[m] - y[m])``, range -512 to 511.
+* Soft symbol ``s[m] = sat6((y[m] + 4) >>> 3)``, range -32 to 31, so that
+  level L sits at 4 L.
+
+``c[k]`` and ``b[j]`` are 16-bit signed and saturate. Initial values are
+``c[CURSOR] = 16384`` (1.0) and all others 0.
+
+Adaptation
+~~~~~~~~~~
+
+The coefficients are updated with the error of symbol m during the sequence
+that computes symbol m + 2, tap by tap in the same clock in which the tap is
+read. So ``y[m]`` is computed with the updates of errors up to ``e[m-3]``:
+
+* ``c[k] += (e[m] * x[m + CURSOR - k]) >>> ff_step``
+* ``b[j] -= (e[m] * d[m-j]) >>> fb_step``
+
+An update is made only for a symbol that belongs to a block and only while
+``adapt`` is 1 for that block. Samples outside blocks and flush samples still
+move through the delay lines.
+
+Flush
+~~~~~
+
+The last ``CURSOR`` soft symbols of a block need the ``CURSOR`` samples that
+follow its 1,024th sample, normally the first samples of the next block. Let t
+be the edge at which the latest sample was sampled at the pins. If fewer than
+``CURSOR`` samples have followed a block's 1,024th sample and no sample is
+sampled at edges t + 1 to t + 15, the equalizer feeds zero samples as if they
+had been sampled at edges t + 16, t + 24, t + 32 and so on, until ``CURSOR``
+samples (real or zero) have followed the 1,024th sample. Zero samples stay in
+the delay line, and their own outputs belong to no block.
+
+A sample whose sequence would start while the previous sequence (of a real or
+a zero sample) is still running waits in the holding register and starts
+eight cycles after the previous one started. At an edge where a zero sample
+and a real sample would start together, the real sample starts and the zero
+sample is not fed. Because samples are at least eight cycles apart, this delay
+is at most seven cycles and the holding register never needs a second entry.
+
+The soft symbol of position 1,023 - i (i < ``CURSOR``) is written at most
+16 (``CURSOR`` - i) + 24 cycles after the block's last sample. Pass I1 reads
+these positions in the last windows of their streams, at least 60 cycles
+after its start.
+
+Training sequence
+~~~~~~~~~~~~~~~~~
+
+In a training block, position p carries level ``t[p] = 2 (4 b0 + 2 b1 + b2) -
+7`` where b0, b1, b2 are the next three output bits of an 11-bit Fibonacci
+LFSR (``x^11 + x^9 + 1``; output bit ``s[10]``, new bit ``s[10] xor s[8]``
+shifted in at bit 0), loaded with all ones at position 0. The first levels are
+7, 7, 7, 5, -7, -7. A training block is otherwise an ordinary block: it is
+scheduled, decoded and delivered with the ``training`` flag in its status, so
+that the schedule and the latency never depend on the block type.
+
+Block energy
+~~~~~~~~~~~~
+
+For each block the equalizer sums ``e[m]^2`` over the block's 1,024 symbols and
+reports ``min(65535, sum >> 12)`` in the status packet.
+
+Codes
+-----
+
+The transmitter's outer code, permutation and inner code are defined here
+because the SISOs decode them and the model's transmitter generates them.
+
+Outer code
+~~~~~~~~~~
+
+A four-state feedforward code with state ``(a, b) = (u[k-1], u[k-2])``,
+started in state (0, 0) and not terminated.
+
+==========  =====================  ===================
+Rate        Outputs of step k      Generators (octal)
+==========  =====================  ===================
+1/2         c0 = u^a^b, c1 = u^b   7, 5
+1/4         c0, c1 as above,       7, 5, 6, 3
+            c2 = u^a, c3 = a^b
+==========  =====================  ===================
+
+At rate 1/2 a block carries 1,024 information bits (128 bytes), and step k
+gives the outer symbol at outer position k, ``(x2, x1) = (c0, c1)``. At rate
+1/4 it carries 512 bits (64 bytes), and step k gives positions 2k ``(c0, c1)``
+and 2k + 1 ``(c2, c3)``.
+
+Permutation
+~~~~~~~~~~~
+
+Outer position k is sent as symbol ``pi(k) = (31 k + 64 k^2) mod 1024`` of the
+block, a quadratic permutation. Because ``64 k^2 mod 1024`` depends only on
+``k mod 16``, the interleaver computes it with two adders from ``32 k - k`` and
+a 16-entry table.
+
+Inner code
+~~~~~~~~~~
+
+Symbol i of a block belongs to stream ``i mod 12`` as its step ``i div 12``.
+Streams 0 to 3 have 86 steps and streams 4 to 11 have 85. Each stream has its
+own precoder and trellis encoder, both started in state 0 at the block start
+and not terminated. Per step, with inputs ``(x2, x1)``:
+
+* precoder: ``y2 = x2 ^ p``, next ``p = y2``
+* trellis encoder: ``z1 = x1``, ``z0 = a``, next ``a = x1 ^ b``, next ``b = a``
+* level: ``L = 2 (4 y2 + 2 z1 + z0) - 7``
+
+The inner state is ``s = 4 p + 2 a + b``. Each state has four branches, one
+for each ``(x2, x1)``, to four different next states, and every state can be
+reached from every state in two steps.
+
+SISO algorithm
+--------------
+
+Both SISOs run the sliding-window log-MAP algorithm with backward warm-up on
+windows of 32 steps. Values below are integers. The a priori and extrinsic
+values are log-likelihood ratios ``ln P(1)/P(0)`` in metric units, 8 bits,
+written in the range -127 to 127.
+
+Correction table
+~~~~~~~~~~~~~~~~
+
+``maxs(a, b) = max(a, b) + f(|a - b|)`` with ``f(d) = 2`` for d <= 3, 1 for
+4 <= d <= 9 and 0 for d >= 10. A maxs over several values is a balanced tree
+of pairs taken in the order listed, ``maxs(maxs(v0, v1), maxs(v2, v3))`` and
+so on.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+A priori terms are made non-negative: for bit value x and a priori value l,
+``ap(x, l) = max(l, 0)`` if x = 1, else ``max(-l, 0)``, range 0 to 127.
+
+* Inner: ``g = gch(r, L) + ap(x2, l2) + ap(x1, l1)`` with
+  ``gch(r, L) = (r L - 2 L^2 + 322) >> 1``, where r is the 6-bit soft symbol.
+  gch lies in 0 to 224, so g lies in 0 to 478.
+* Outer: ``g = sum(ap(cj, lj))`` over the step's code bits, 0 to 254 at rate
+  1/2 and 0 to 508 at rate 1/4. The outer SISO has no channel input and no a
+  priori on the information bits.
+
+Recursions
+~~~~~~~~~~
+
+* Inner, on the plain maximum (review finding R1):
+  ``alpha[k+1](s') = max(alpha[k](s) + g)`` over the four branches into s',
+  ``beta[k](s) = max(beta[k+1](s') + g)`` over the four branches out of s.
+* Outer, on maxs over the two branches, in the order of increasing
+  predecessor (forward) or input bit (backward).
+
+State metrics are 12-bit unsigned. After each step, if bit 11 of every state
+metric is set, bit 11 is cleared in all of them (rescaling by MSB clear). The
+rescaling leaves every difference of metrics unchanged, so it has no effect on
+any output.
+
+Metric width
+~~~~~~~~~~~~
+
+With branch metrics in 0 to G and every state reachable in two steps, the
+spread of a step's metrics is at most 2 G, and a metric can grow by at most G
+in a step. MSB-clear rescaling is exact when ``2 G + G < 2^11``:
+
+============  ====  ======  =====================
+Recursion     G     3 G     Width
+============  ====  ======  =====================
+Inner         478   1,434   12 bits
+Outer, 1/2    254   762     12 bits
+Outer, 1/4    508   1,524   12 bits (plus 2 per step
+                            of correction, 1,544)
+============  ====  ======  =====================
+
+The outer start state is forced by ``alpha[0] = (512, 0, 0, 0)``, which stays
+inside the bound. The model asserts on every step that no metric leaves its
+range (review finding R2).
+
+Windows
+~~~~~~~
+
+The trellis is cut into windows of 32 steps: each inner stream into windows
+of 32, 32 and 22 or 21 steps, and the outer block into 32 windows at rate 1/2
+or 16 at rate 1/4.
+
+* alpha starts at 0 in every state at the start of an inner stream and at
+  ``(512, 0, 0, 0)`` at the start of the outer block, and runs on across
+  windows.
+* beta at the end of a stream or block is 0 in every state. At the end of
+  any other window it is the result of a warm-up recursion that starts at 0
+  in every state at the end of the next window and runs back over that
+  window.
+
+Outputs
+~~~~~~~
+
+For step k and each branch ``s -> s'`` the branch sum is
+``M = alpha[k](s) + g + beta[k+1](s')``. The a posteriori value of a bit is
+``maxs`` over the branches where the bit is 1, less ``maxs`` over those where
+it is 0, and the extrinsic value is the a posteriori value less the bit's a
+priori value, saturated to -127 to 127.
+
+* Inner: bits x2 and x1. The 16 branches of each set are ordered by state
+  s, then by the other input bit.
+* Outer: code bits c0 to c3. The 4 branches of each set are ordered by state
+  s, then by u. The information bit's a posteriori value ``A(u)`` is formed
+  the same way, and the decision is 1 when ``A(u) > 0``.
+
+Passes
+~~~~~~
+
+A pass processes one step a clock (at rate 1/4 the outer SISO reads the two
+symbols of a step in two clocks, so it takes one step every two clocks). It
+reads each position once and writes its extrinsic values back to the same
+address later in the same pass.
+
+======  ============================================  ===================================
+Pass    Reads                                          Writes
+======  ============================================  ===================================
+I1      soft symbols, a priori taken as 0              inner extrinsic, all 1,024 positions
+O1-O4   inner extrinsic at ``pi(position)``            outer extrinsic at ``pi(position)``
+I2-I5   soft symbols and outer extrinsic               inner extrinsic
+O5      inner extrinsic                                decisions, reliability counts
+======  ============================================  ===================================
+
+The reliability counts of pass O5 are ``weak``, the number of information
+bits with ``|A(u)| < 16``, and ``marginal``, the number with ``16 <= |A(u)| <
+48`` (saturated at 255).
+
+Memories
+--------
+
+==================  ======================================  =====================  ===================
+Instances           Contents                                 Port 0 (write only)    Port 1 (read only)
+==================  ======================================  =====================  ===================
+u_sym0, u_sym1,     soft symbols, address = block position   equalizer              inner SISO
+u_sym2              (6 bits in the low bits of the word)
+u_ext0, u_ext1      page set A: bit x2, bit x1               SISO write-back        SISO read
+u_ext2, u_ext3      page set B: bit x2, bit x1               SISO write-back        SISO read
+==================  ======================================  =====================  ===================
+
+Pages are addressed by block position (the inner symbol index). The inner
+SISO reads and writes a position at its own address, the outer SISO at
+``pi`` of its outer position. In a pass every address is read once and written
+once, the write always later than the read by the SISO's pipeline, so no
+address is read and written in the same cycle. Only one SISO uses a page set
+at a time. Pass I1 does not read the pages, so no page word is read before it
+is written. The inner SISO reads a symbol word only after the equalizer has
+written it (the latest soft symbol of a block is written within D cycles of
+its last sample, and pass I1 reaches the last symbols of a stream hundreds of
+cycles into its slot).
+
+An SRAM read port latches its address on a rising edge and gives data after
+the falling edge. The data is captured in a flop in ``tdec_sram`` beside the
+macro's pins, with no logic before it.
+
+Block schedule
+--------------
+
+Slots
+~~~~~
+
+Each accepted block gets ten slots, counted from ``D`` cycles after the edge
+at which its last sample was sampled. Slot lengths are 1,638, 1,638, 1,638,
+1,639, 1,639 cycles, repeated for slots 5 to 9. Even slots hold inner passes
+I1 to I5 and odd slots outer passes O1 to O5. A pass starts at the start of
+its slot and must finish within ``PASS_LIMIT`` cycles.
+
+Consecutive accepted blocks end 8,192 to 8,320 cycles apart, so block q+1's
+slot 0 starts 0 to 128 cycles after block q's slot 5. Its inner passes then
+fall in block q's outer slots and the other way round, and the idle 138 cycles
+at the end of every slot absorb the shift.
+
+Block acceptance
+~~~~~~~~~~~~~~~~
+
+A block is offered when its 1,024th sample arrives with no spacing error. It
+is accepted when it ends 8,192 to 8,320 cycles after the last sample of the
+previous accepted block, or when no block is in flight. A block is in flight
+from its acceptance to the end of its slot 9. Every other offered block is
+discarded, and blocks in flight are never dropped. Because D is 128, a
+block discarded for being late never causes the next on-time block to be
+discarded too.
+
+Discards (early sync, spacing error, late) are counted and reported in the
+status packet of the next accepted block.
+
+Buffers
+~~~~~~~
+
+The symbol buffers rotate: each accepted block takes the next buffer after the
+previous accepted block's, and a new block always fills the buffer after the
+last accepted one, so a discarded block's buffer is filled again. Accepted
+blocks take page sets A and B in turn. A block's last symbol read (pass I5)
+ends before the buffer is filled again, and its last page read (pass O5) ends
+139 cycles before the next block of the same page set starts pass I1.
+
+Output
+~~~~~~
+
+The first data byte of a block is presented ``LATENCY`` (15,129) cycles after
+the edge at which the block's last sample was sampled, at both rates, for
+every block. Data byte n follows at ``8 n`` cycles after the first (rate 1/2,
+128 bytes) or ``16 n`` (rate 1/4, 64 bytes), and status byte j at ``1,024 + 8
+j``. Bits are packed first information bit to the most significant bit. The
+byte packer holds bytes in a FIFO until their time, because the last outer
+pass delivers each window's decisions in reverse order.
+
+The latency is 15,129 cycles against the requirement of at most 18,432, and
+the block interval at the nominal sample rate is 8,192 cycles.
+
+Status packet
+-------------
+
+The status packet follows every data packet. Its fields are in
+:doc:`interface`.
+
+Unit boundaries
+---------------
+
+Each unit is one module. The internal interfaces are registered on the
+driving side.
+
+============================  =====================================================
+Boundary                      Contents
+============================  =====================================================
+ingress to equalizer          accepted sample, its block tag (in block, position,
+                              buffer, training) and the block's settings
+ingress to scheduler          block end with its outcome (offered or discarded,
+                              reason), configuration for the block
+equalizer to symbol buffers   write enable, buffer, address, 6-bit soft symbol
+equalizer to scheduler        block energy at each block's last soft symbol
+scheduler to SISOs            pass start, first or last pass, rate, buffer, page set
+inner SISO to memories        read address (symbol buffer and pages alike); write
+                              address and two extrinsic values
+outer SISO to interleaver     read position; write position and two extrinsic
+                              values; the interleaver applies ``pi``
+memories to SISOs             read data four cycles after the read request
+outer SISO to byte packer     decision bits with their index, counts at pass end
+============================  =====================================================
+
+Test structures
+---------------
+
+All flops become scan flops and are stitched after placement into 16 chains
+by location, balanced within one flop. The scan ports stand in the RTL, with
+``scan_out`` tied low until stitching. No chain ends on the reset
+synchronizer's first stage. The shift mode is timed at 25 MHz.
