@@ -1,0 +1,95 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and saw only the requirements and the plan. Each finding below
+was accepted and the plan was changed before the RTL was written. The last
+column names the test or run in this repository that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An inner recursion step with two cascaded table-corrected max* levels
+       needs about 13.9 ns at ss_100C_1v60 with derate and uncertainty,
+       against the 11.61 ns period.
+     - high
+     - The inner recursion takes the plain maximum of four. The correction
+       table stays in the outer recursion and in the pipelined LLR stages.
+     - Placed timing of the ``tdec_inner_acs`` path at the slow corner
+       (runs/placement record). Equivalence of any later restructuring with
+       the frozen recursion modules.
+   * - R2
+     - State metrics of about 10 bits wrap under MSB-clear rescaling when the
+       inputs saturate (spread up to 1,270 at outer rate 1/4), so survivors
+       are chosen wrongly on the strongest signals.
+     - high
+     - Metric widths are derived from the bound with saturated inputs
+       (specification, section SISO algorithm): 12 bits in both SISOs.
+     - Testbench run ``saturate`` at both rates, bit-exact against the model.
+       The model asserts on every step that no metric leaves its range.
+   * - R3
+     - A nine-cycle sample gap makes a block end 8,193 cycles after the
+       previous one. Restarting on anything but exactly 8,192 cycles then
+       drops good blocks.
+     - high
+     - Each block's slots count from its own last sample. A complete block is
+       accepted 8,192 to 8,320 cycles after the previous accepted block or
+       when no block is in flight. The equalizer starts its sequence on each
+       sample.
+     - Testbench run ``late``: nine-cycle gaps, blocks 1 and 128 cycles late
+       at the fixed latency, and a block 129 cycles late that is discarded and
+       flagged.
+   * - R4
+     - An extra ``in_sync`` at sample 600 ends a block after about 4,800
+       cycles, which was then decoded with stale or undefined symbols and
+       delivered unflagged.
+     - medium
+     - Only a block of 1,024 samples, each at least eight cycles after the one
+       before, is scheduled. Any other is discarded and reported in status.
+     - Testbench run ``earlysync``: an early ``in_sync`` in mid-stream and in
+       the first block after reset.
+   * - R5
+     - The last soft symbols of a block are written with the next block's
+       first samples. After a long pause they would still hold an older
+       block's symbols.
+     - medium
+     - D covers the equalizer's cursor delay, and the equalizer flushes zero
+       samples when no sample follows within 16 cycles.
+     - Testbench run ``pause``: a long pause after a block, and slow samples
+       after a block's end, checked against the model.
+   * - R6
+     - Window storage was not counted. The SISOs alone need about 32,000 cells
+       or more, and the block 48,000 to 53,000, against 38,000.
+     - medium
+     - Unit counts are recounted from storage. The first synthesis counts
+       each unit, ``FB_TAPS`` is set to come nearest 38,000 cells, and the
+       outline follows the measured area.
+     - Cell count per unit from the first synthesis (runs/ record of the
+       first synthesis) and the outline derived from it.
+   * - R7
+     - Logic can only use the band and the south-west corner, about
+       0.88 mm\ :sup:`2`, which the cells fill to 73 to 76% after repair and
+       the tree. The stated outline was 47.9%, not 46%.
+     - medium
+     - Cells may also use the edge channels. The outline is computed from the
+       synthesized area, and the floorplan script reports each region's
+       density with scan cells in place, at most 60% at placement.
+     - Floorplan check in CI and the placement run record with region
+       densities and congestion.
+   * - R8
+     - Each inner extrinsic output forks to a north and a south page, so
+       scaling beside the page multiplexers needs four scalers, about 160
+       cells, above the ECO's limit of 150.
+     - medium
+     - The ECO site is the inner SISO's extrinsic register ahead of the fork,
+       with at least 3.5 ns of setup slack from it to the farther page
+       multiplexer.
+     - Slack report of those paths in the base revision, and the ECO run's
+       cells_added and cells_moved figures.
