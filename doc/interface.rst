@@ -110,7 +110,8 @@ and the first input word that is accepted is the one sampled at edge r + 2.
 After the release the block is in its reset state: no block is in flight, the
 configuration has its defaults, the equalizer has its initial coefficients and
 the next block with ``in_sync`` is received normally. Blocks in flight when
-reset was asserted are lost without a status packet.
+reset was asserted are lost without a status packet, and a packet being sent
+is cut off at the assertion.
 
 Shared resources
 ----------------

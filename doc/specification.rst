@@ -100,8 +100,8 @@ Sample rules
 ~~~~~~~~~~~~
 
 * A sample that arrives fewer than eight cycles after the previous accepted
-  sample is dropped. The block being received is marked with a spacing error
-  and will be discarded at its end.
+  sample is dropped, together with its ``in_sync``. The block being received
+  is marked with a spacing error and will be discarded at its end.
 * A sample with ``in_sync`` starts a new block at position 0. If the previous
   block had fewer than 1,024 samples it is discarded (early sync).
 * The 1,024th sample of a block ends it. The block is then offered to the
@@ -465,7 +465,8 @@ byte packer holds bytes in a FIFO until their time, because the last outer
 pass delivers each window's decisions in reverse order.
 
 The latency is 15,129 cycles against the requirement of at most 18,432, and
-the block interval at the nominal sample rate is 8,192 cycles.
+the block interval with samples exactly eight cycles apart is 8,192 cycles
+(each nine-cycle gap adds one cycle to the interval of its block).
 
 Status packet
 -------------
