@@ -124,8 +124,8 @@ changes them.
 ===  ================  =========  ========  ==============================================
 Tag  Name              Bits       Default   Effect
 ===  ================  =========  ========  ==============================================
-0    ``ff_step``       [3:0]      12        feedforward step shift (mu_ff)
-1    ``fb_step``       [3:0]      11        feedback step shift (mu_fb)
+0    ``ff_step``       [3:0]      9         feedforward step shift (mu_ff)
+1    ``fb_step``       [3:0]      5         feedback step shift (mu_fb)
 2    ``outer_rate``    [0]        0         0: rate 1/2, 1: rate 1/4
 3    ``training``      [0]        0         1: blocks carry the training sequence
 4    ``adapt``         [0]        1         0: coefficients are frozen
@@ -174,12 +174,21 @@ The coefficients are updated with the error of symbol m during the sequence
 that computes symbol m + 2, tap by tap in the same clock in which the tap is
 read. So ``y[m]`` is computed with the updates of errors up to ``e[m-3]``:
 
-* ``c[k] += (e[m] * x[m + CURSOR - k]) >>> ff_step``
-* ``b[j] -= (e[m] * d[m-j]) >>> fb_step``
+* ``c[k] += round(e[m] * x[m + CURSOR - k], ff_step)``
+* ``b[j] -= round(e[m] * d[m-j], fb_step)``
+
+where ``round(v, s) = (v + 2^(s-1)) >>> s`` for s > 0 and v for s = 0. The
+updates round half up because a plain floor shift loses half an LSB on
+average in every update, and the 64 feedback taps then drift together in
+decision-directed operation (290 to 682 wrong decisions per block in the
+model, against 2 to 6 with rounding).
 
 An update is made only for a symbol that belongs to a block and only while
 ``adapt`` is 1 for that block. Samples outside blocks and flush samples still
-move through the delay lines.
+move through the delay lines. A restart sets the initial coefficients before
+the block's first soft symbol and drops the two updates still in flight, so
+the block's first two soft symbols are both computed with the initial
+coefficients. After reset every delay line reads as zero.
 
 Flush
 ~~~~~
@@ -404,9 +413,8 @@ once, the write always later than the read by the SISO's pipeline, so no
 address is read and written in the same cycle. Only one SISO uses a page set
 at a time. Pass I1 does not read the pages, so no page word is read before it
 is written. The inner SISO reads a symbol word only after the equalizer has
-written it (the latest soft symbol of a block is written within D cycles of
-its last sample, and pass I1 reaches the last symbols of a stream hundreds of
-cycles into its slot).
+written it (see Flush: the tail of a block is written at most 184 cycles after
+its last sample, and pass I1 reaches it at least D + 60 cycles after it).
 
 An SRAM read port latches its address on a rising edge and gives data after
 the falling edge. The data is captured in a flop in ``tdec_sram`` beside the
