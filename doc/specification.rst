@@ -106,6 +106,15 @@ Sample rules
   block had fewer than 1,024 samples it is discarded (early sync).
 * The 1,024th sample of a block ends it. The block is then offered to the
   scheduler (see `Block acceptance`_).
+* The spacing is measured from the previous accepted sample. The first sample
+  after reset is never dropped. A dropped sample has no other effect: it does
+  not set ``outside`` and does not restart the flush timer.
+* A block with a spacing error goes on counting accepted samples and ends at
+  its 1,024th sample or at an early sync, and is discarded once. If an early
+  sync ends it, both reasons are reported.
+* The samples of a block that is discarded later are still equalized as block
+  symbols, so adaptation and the training reference apply to them, and a
+  pending ``eq_restart`` is used by that block.
 * Samples that belong to no block (before the first ``in_sync`` after reset,
   or after the 1,024th sample without a new ``in_sync``) still pass through
   the equalizer, because its filters need them, but their soft symbols are not
@@ -200,7 +209,10 @@ be the edge at which the latest sample was sampled at the pins. If fewer than
 sampled at edges t + 1 to t + 15, the equalizer feeds zero samples as if they
 had been sampled at edges t + 16, t + 24, t + 32 and so on, until ``CURSOR``
 samples (real or zero) have followed the 1,024th sample. Zero samples stay in
-the delay line, and their own outputs belong to no block.
+the delay line, and their own outputs belong to no block. The flush follows
+the 1,024th sample of every block, whether the block is later accepted or
+discarded, and its zero samples count in the block's energy like any other
+input of its last soft symbols.
 
 A sample whose sequence would start while the previous sequence (of a real or
 a zero sample) is still running waits in the holding register and starts
@@ -443,7 +455,9 @@ Block acceptance
 A block is offered when its 1,024th sample arrives with no spacing error. It
 is accepted when it ends 8,192 to 8,320 cycles after the last sample of the
 previous accepted block, or when no block is in flight. A block is in flight
-from its acceptance to the end of its slot 9. Every other offered block is
+from its acceptance to the end of its slot 9: a block whose last sample was
+sampled at edge t is in flight at edges t to t + 16,511, and a block offered
+at edge t + 16,512 finds it gone. Every other offered block is
 discarded, and blocks in flight are never dropped. Because D is 128, a
 block discarded for being late never causes the next on-time block to be
 discarded too.
