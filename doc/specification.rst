@@ -253,7 +253,7 @@ Outer code
 ~~~~~~~~~~
 
 A four-state feedforward code with state ``(a, b) = (u[k-1], u[k-2])``,
-started in state (0, 0) and not terminated.
+numbered ``s = 2 a + b``, started in state 0 and not terminated.
 
 ==========  =====================  ===================
 Rate        Outputs of step k      Generators (octal)
