@@ -26,11 +26,10 @@ def block_energy(errors):
 
 
 class Equalizer:
-    def __init__(self, fb_taps=FB_TAPS, rounding=True):
+    def __init__(self, fb_taps=FB_TAPS):
         if fb_taps < 48 or fb_taps > 96 or fb_taps % 8:
             raise ValueError(f"fb_taps {fb_taps} outside 48..96 in steps of 8")
         self.fb_taps = fb_taps
-        self.rounding = rounding
         self.levels = training_levels()
         self.reset()
 
@@ -69,8 +68,8 @@ class Equalizer:
         update = self.updates[1]
         if update is not None and not restart and not self.previous_restart:
             error, ff_step, fb_step = update
-            ff_half = (1 << ff_step >> 1) if self.rounding else 0
-            fb_half = (1 << fb_step >> 1) if self.rounding else 0
+            ff_half = 1 << ff_step >> 1
+            fb_half = 1 << fb_step >> 1
             for k in range(FF_TAPS):
                 delta = (error * self.samples[k + 2] + ff_half) >> ff_step
                 self.ff[k] = saturate(self.ff[k] + delta, COEFFICIENT_BITS)
@@ -126,7 +125,7 @@ def channel_samples(levels, taps, snr_db, seed, unit=32):
 SELF_CHECK_CHANNEL = [(-1, 0.1), (0, 1.0), (1, 0.3), (2, -0.15)]
 
 
-def self_check(fb_taps=FB_TAPS, rounding=True, blocks=6, training_blocks=1, seed=1):
+def self_check(fb_taps=FB_TAPS, blocks=6, training_blocks=1, seed=1):
     rng = random.Random(seed)
     training = training_levels()
     levels = []
@@ -149,7 +148,7 @@ def self_check(fb_taps=FB_TAPS, rounding=True, blocks=6, training_blocks=1, seed
                 "level": level,
             })
     samples = channel_samples(levels, SELF_CHECK_CHANNEL, 24.0, seed + 1)
-    equalizer = Equalizer(fb_taps, rounding)
+    equalizer = Equalizer(fb_taps)
     per_block = [[] for _ in range(blocks)]
     for sample, tag in list(zip(samples, tags)) + [(0, None)] * CURSOR:
         out = equalizer.push(sample, tag)
@@ -162,19 +161,17 @@ def main():
     print(f"step shifts ff {FF_STEP} fb {FB_STEP}, one training block, then decision-directed")
     print("per block: mean e^2 / mean (y - 32 L)^2 / wrong decisions")
     failures = 0
-    for fb_taps, rounding in ((48, True), (64, True), (96, True), (64, False)):
-        per_block = self_check(fb_taps, rounding)
+    for fb_taps in (48, 64, 96):
+        per_block = self_check(fb_taps)
         cells = []
         for block, outs in enumerate(per_block):
             error = sum(out["error"] ** 2 for out in outs) / len(outs)
             true_error = sum((out["y"] - 32 * out["tag"]["level"]) ** 2 for out in outs) / len(outs)
             wrong = sum(1 for out in outs if out["decision"] != out["tag"]["level"])
             cells.append(f"{error:4.0f}/{true_error:5.0f}/{wrong:3d}")
-            if rounding and block > 0 and (true_error > 200 or wrong > 20):
+            if block > 0 and (true_error > 200 or wrong > 20):
                 failures += 1
-        label = "rounded" if rounding else "floor  "
-        print(f"fb_taps {fb_taps:2d} {label} " + "  ".join(cells))
-    # the floor variant is printed for comparison and is expected to drift
+        print(f"fb_taps {fb_taps:2d} " + "  ".join(cells))
     if failures:
         print("SELF-CHECK FAIL")
         sys.exit(1)

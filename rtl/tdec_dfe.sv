@@ -1,6 +1,5 @@
 module tdec_dfe #(
-  parameter int FB_TAPS = 64,
-  parameter bit ROUNDING = 1'b1
+  parameter int FB_TAPS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,6 +40,7 @@ module tdec_dfe #(
   logic active;
   logic [2:0] phase;
   logic parity;
+  logic update_select;
   logic free;
   logic zero_start;
   logic shift;
@@ -60,10 +60,11 @@ module tdec_dfe #(
   logic [CURSOR-1:0] tag_line_in_block;
   tag_t symbol_tag;
   logic symbol_in_block;
+  logic restart_next;
   logic restart;
-  logic restart_previous;
   logic drop;
   logic done_first;
+  logic done_second;
   logic sum_ready;
   logic output_parity;
   tag_t output_tag;
@@ -128,14 +129,17 @@ module tdec_dfe #(
   end
 
   // one-hot group of the operands fetched in each clock, bit 0 before a sequence starts
+  // the error and steps of a sequence sit at its own parity, so the fetch before it takes the other one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_select <= 8'd1;
+      update_select <= 1'b1;
     end else begin
       fetch_select[0] <= !active_next || phase_next == 3'd7;
       for (int g = 1; g < 8; g++) begin
         fetch_select[g] <= active_next && phase_next == 3'(g - 1);
       end
+      update_select <= (parity ^ shift) ^ (!active_next || phase_next == 3'd7);
     end
   end
 
@@ -202,27 +206,29 @@ module tdec_dfe #(
     if (!rst_n) begin
       tag_line_in_block <= '0;
       symbol_in_block <= 1'b0;
+      restart_next <= 1'b0;
       restart <= 1'b0;
-      restart_previous <= 1'b0;
+      drop <= 1'b0;
     end else begin
       tag_line_in_block <= {tag_line_in_block[CURSOR-2:0], next_tag.in_block};
       symbol_in_block <= tag_line_in_block[CURSOR-1];
-      restart <= tag_line_in_block[CURSOR-1] && tag_line[CURSOR-1].restart;
-      restart_previous <= restart;
+      restart_next <= tag_line_in_block[CURSOR-2] && tag_line[CURSOR-2].restart;
+      restart <= restart_next;
+      drop <= restart_next || restart;
     end
   end
-
-  assign drop = restart || restart_previous;
 
   // symbol tag for the slicer, taken in the last clock of the sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_first <= 1'b0;
+      done_second <= 1'b0;
       sum_ready <= 1'b0;
       output_in_block <= 1'b0;
     end else begin
       done_first <= active && phase == 3'd7;
-      sum_ready <= done_first;
+      done_second <= done_first;
+      sum_ready <= done_second;
       if (active && phase == 3'd7) begin
         output_in_block <= symbol_in_block;
       end
@@ -236,9 +242,7 @@ module tdec_dfe #(
     end
   end
 
-  tdec_dfe_feedforward #(
-    .ROUNDING (ROUNDING)
-  ) u_feedforward (
+  tdec_dfe_feedforward u_feedforward (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -247,7 +251,7 @@ module tdec_dfe #(
     .active       (active),
     .phase        (phase),
     .fetch_select (fetch_select),
-    .restart      (restart),
+    .restart_next (restart_next),
     .drop         (drop),
     .update_error (update_error),
     .step         (ff_step),
@@ -255,8 +259,7 @@ module tdec_dfe #(
   );
 
   tdec_dfe_feedback #(
-    .FB_TAPS  (FB_TAPS),
-    .ROUNDING (ROUNDING)
+    .FB_TAPS (FB_TAPS)
   ) u_feedback (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -267,7 +270,7 @@ module tdec_dfe #(
     .active         (active),
     .phase          (phase),
     .fetch_select   (fetch_select),
-    .restart        (restart),
+    .restart_next   (restart_next),
     .drop           (drop),
     .update_error   (update_error),
     .step           (fb_step),
@@ -289,7 +292,7 @@ module tdec_dfe #(
     .symbol_ff_step   (output_tag.ff_step),
     .symbol_fb_step   (output_tag.fb_step),
     .parity           (parity),
-    .fetch_first      (fetch_select[0]),
+    .update_select    (update_select),
     .decision_valid   (decision_valid),
     .decision         (decision),
     .update_error     (update_error),

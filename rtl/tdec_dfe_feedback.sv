@@ -1,6 +1,5 @@
 module tdec_dfe_feedback #(
-  parameter int FB_TAPS = 64,
-  parameter bit ROUNDING = 1'b1
+  parameter int FB_TAPS = 64
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -11,7 +10,7 @@ module tdec_dfe_feedback #(
   input  logic               active,
   input  logic [2:0]         phase,
   input  logic [7:0]         fetch_select,
-  input  logic               restart,
+  input  logic               restart_next,
   input  logic               drop,
   input  logic signed [9:0]  update_error,
   input  logic [3:0]         step,
@@ -20,6 +19,17 @@ module tdec_dfe_feedback #(
 
   localparam int LANES = FB_TAPS / 8;
   localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 19 + $clog2(LANES);
+  localparam int SUM_BITS = 19 + $clog2(FB_TAPS);
+
+  // a level as two radix-4 Booth digits, the low one is +1 or -1 for every decision
+  typedef struct packed {
+    logic valid;
+    logic low_negative;
+    logic high_one;
+    logic high_two;
+    logic high_negative;
+  } booth_t;
 
   logic line_clk;
   logic ring_clk;
@@ -27,23 +37,35 @@ module tdec_dfe_feedback #(
   logic [FB_TAPS-1:0] line_valid;
   logic signed [3:0] fetch_product [LANES];
   logic signed [3:0] fetch_update [LANES];
-  logic signed [3:0] decision_operand [LANES];
+  booth_t decision_digits [LANES];
+  logic signed [17:0] ring_single [LANES];
+  logic signed [17:0] booth_low [LANES];
+  logic signed [17:0] booth_high [LANES];
+  logic signed [17:0] booth_low_term [LANES];
+  logic signed [17:0] booth_high_term [LANES];
   logic signed [3:0] update_operand [LANES];
-  logic signed [9:0] update_factor;
-  logic signed [13:0] update_product [LANES];
-  logic signed [13:0] update_delta [LANES];
-  logic update_round [LANES];
-  logic pending_restart;
-  logic pending_drop;
+  logic signed [12:0] error_wide;
+  logic signed [12:0] multiple [4];
+  logic [3:0] update_step;
+  logic [3:0] update_level [LANES];
+  logic signed [12:0] magnitude [LANES];
+  logic signed [13:0] update_shifted [LANES];
+  logic [15:0] below_half [LANES];
+  logic signed [12:0] update_addend [LANES];
+  logic update_carry [LANES];
+  logic write_initial;
+  logic write_keep;
   logic signed [15:0] ring [GROUPS][LANES];
-  logic signed [15:0] tap_read [LANES];
-  logic signed [15:0] tap_next [LANES];
-  logic signed [14:0] update_shifted [LANES];
   logic signed [17:0] tap_sum [LANES];
-  logic signed [19:0] product [LANES];
-  logic signed [25:0] group_sum;
+  logic signed [15:0] tap_next [LANES];
+  logic signed [18:0] product [LANES];
+  logic signed [GROUP_BITS-1:0] group_total;
+  logic signed [GROUP_BITS-1:0] group_sum;
+  logic signed [SUM_BITS-1:0] total;
   logic product_valid;
   logic product_first;
+  logic group_valid;
+  logic group_first;
 
   // tap j of lane l in group g is (7 - g) * LANES + l + 1, so tap 1 is read last
   function automatic int tap(int g, int l);
@@ -53,6 +75,14 @@ module tdec_dfe_feedback #(
   // a decision d = 2 h + 1 is kept as h, an empty entry reads as 0
   function automatic logic signed [3:0] level(logic valid, logic signed [2:0] h);
     return valid ? $signed({h, 1'b1}) : 4'sd0;
+  endfunction
+
+  function automatic booth_t booth(logic [3:0] value);
+    booth.valid = value[0];
+    booth.low_negative = value[1];
+    booth.high_one = value[2] ^ value[1];
+    booth.high_two = value[3] ? !value[2] && !value[1] : value[2] && value[1];
+    booth.high_negative = value[3];
   endfunction
 
   tdec_clock_gate u_line_gate (
@@ -109,47 +139,66 @@ module tdec_dfe_feedback #(
     end
   end
 
+  // e, 3 e, 5 e and 7 e serve every lane, the level picks one and its sign
+  assign error_wide = 13'(update_error);
+
   always_ff @(posedge clk) begin
-    update_factor <= update_error;
+    multiple[0] <= error_wide;
+    multiple[1] <= error_wide + (error_wide <<< 1);
+    multiple[2] <= error_wide + (error_wide <<< 2);
+    multiple[3] <= (error_wide <<< 3) - error_wide;
+    update_step <= step;
     for (int l = 0; l < LANES; l++) begin
-      decision_operand[l] <= fetch_product[l];
+      decision_digits[l] <= booth(fetch_product[l]);
       update_operand[l] <= fetch_update[l];
     end
   end
 
-  // read of the head group
+  // a level 2 h + 1 has the magnitude 2 (h ^ sign) + 1, and level 0 is an empty entry
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      tap_read[l] = restart ? 16'sd0 : ring[0][l];
-      update_product[l] = update_factor * update_operand[l];
-      update_shifted[l] = $signed({update_product[l], 1'b0}) >>> step;
+      update_level[l] = update_operand[l];
+      if (update_level[l][0]) begin
+        magnitude[l] = multiple[update_level[l][2:1] ^ {2{update_level[l][3]}}];
+      end else begin
+        magnitude[l] = '0;
+      end
+      update_shifted[l] = $signed({magnitude[l], 1'b0}) >>> update_step;
+      below_half[l] = 16'(magnitude[l]) & (((16'd1 << update_step) >> 1) - 16'd1);
     end
   end
 
-  // the update of the group read in one clock is written back in the next active clock
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_restart <= 1'b0;
-      pending_drop <= 1'b1;
-    end else begin
-      pending_restart <= restart;
-      pending_drop <= drop;
-    end
-  end
-
+  // b - round(M, s) is b + ~(M >>> s) + !M[s-1], and b - round(-M, s) is
+  // b + (M >>> s) + (M[s-1] && the bits below it are not all zero)
   always_ff @(posedge ring_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      update_delta[l] <= update_shifted[l][14:1];
-      update_round[l] <= ROUNDING && update_shifted[l][0];
+      if (update_level[l][3]) begin
+        update_addend[l] <= update_shifted[l][13:1];
+        update_carry[l] <= update_shifted[l][0] && below_half[l] != '0;
+      end else begin
+        update_addend[l] <= ~update_shifted[l][13:1];
+        update_carry[l] <= !update_shifted[l][0];
+      end
     end
   end
 
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_initial <= 1'b0;
+      write_keep <= 1'b1;
+    end else begin
+      write_initial <= restart_next;
+      write_keep <= drop;
+    end
+  end
+
+  // before a restart the initial values are written back, so that the restart reads them
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      tap_sum[l] = 18'(ring[GROUPS-1][l]) - 18'(update_delta[l]) - 18'(update_round[l]);
-      if (pending_restart) begin
+      tap_sum[l] = 18'(ring[GROUPS-1][l]) + 18'(update_addend[l]) + 18'(update_carry[l]);
+      if (write_initial) begin
         tap_next[l] = 16'sd0;
-      end else if (pending_drop) begin
+      end else if (write_keep) begin
         tap_next[l] = ring[GROUPS-1][l];
       end else if (tap_sum[l] > 18'sd32767) begin
         tap_next[l] = 16'sh7fff;
@@ -161,6 +210,7 @@ module tdec_dfe_feedback #(
     end
   end
 
+  // coefficient ring, group s at the head in clock s, written back one clock after its read
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -177,34 +227,62 @@ module tdec_dfe_feedback #(
     end
   end
 
-  // products and accumulation
+  // products, group sums and accumulation
+  // a negative digit adds ~b and its carry of 1
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      ring_single[l] = 18'(ring[0][l]);
+      booth_low[l] = decision_digits[l].valid ? ring_single[l] : '0;
+      if (decision_digits[l].high_one) begin
+        booth_high[l] = ring_single[l];
+      end else if (decision_digits[l].high_two) begin
+        booth_high[l] = ring_single[l] <<< 1;
+      end else begin
+        booth_high[l] = '0;
+      end
+      booth_low_term[l] = decision_digits[l].low_negative ? ~booth_low[l] : booth_low[l];
+      booth_high_term[l] = decision_digits[l].high_negative ? ~booth_high[l] : booth_high[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      product[l] <= tap_read[l] * decision_operand[l];
+      product[l] <= 19'(booth_low_term[l]) + 19'(decision_digits[l].low_negative)
+        + (19'(booth_high_term[l]) <<< 2) + (19'(decision_digits[l].high_negative) <<< 2);
     end
+  end
+
+  always_comb begin
+    group_total = '0;
+    for (int l = 0; l < LANES; l++) begin
+      group_total = group_total + GROUP_BITS'(product[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_sum <= group_total;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
+      group_valid <= 1'b0;
+      group_first <= 1'b0;
     end else begin
       product_valid <= active;
       product_first <= active && phase == 3'd0;
-    end
-  end
-
-  always_comb begin
-    group_sum = '0;
-    for (int l = 0; l < LANES; l++) begin
-      group_sum = group_sum + 26'(product[l]);
+      group_valid <= product_valid;
+      group_first <= product_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum <= (product_first ? 26'sd0 : sum) + group_sum;
+    if (group_valid) begin
+      total <= (group_first ? SUM_BITS'(0) : total) + SUM_BITS'(group_sum);
     end
   end
+
+  assign sum = 26'(total);
 
 endmodule

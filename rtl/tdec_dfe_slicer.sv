@@ -13,7 +13,7 @@ module tdec_dfe_slicer (
   input  logic [3:0]         symbol_ff_step,
   input  logic [3:0]         symbol_fb_step,
   input  logic               parity,
-  input  logic               fetch_first,
+  input  logic               update_select,
   output logic               decision_valid,
   output logic signed [2:0]  decision,
   output logic signed [9:0]  update_error,
@@ -30,7 +30,9 @@ module tdec_dfe_slicer (
 
   logic signed [18:0] difference;
   logic signed [11:0] y_next;
-  logic signed [5:0] coarse;
+  logic position_first;
+  logic position_last;
+  logic signed [12:0] coarse;
   logic signed [2:0] slice_next;
   logic y_valid;
   logic signed [11:0] y;
@@ -47,7 +49,10 @@ module tdec_dfe_slicer (
   logic signed [9:0] error;
   logic signed [5:0] soft_symbol;
   logic square_valid;
-  logic [18:0] square;
+  logic square_first;
+  logic signed [10:0] square_low;
+  logic signed [10:0] square_cross;
+  logic signed [10:0] square_high;
   logic signed [5:0] soft_delayed;
   logic [28:0] energy_sum;
   logic [28:0] energy_total;
@@ -57,13 +62,13 @@ module tdec_dfe_slicer (
   logic [3:0] fb_step_store [2];
   logic signed [2:0] decision_store [2];
   logic decision_store_valid [2];
-  logic select;
 
   // output and decision
+  // the slicer clamps the unsaturated difference, which gives the same level as y
   assign difference = 19'(ff_sum >>> 14) - 19'(fb_sum >>> 8);
   assign y_next = (difference > 19'sd2047) ? 12'sd2047 : (difference < -19'sd2048) ? -12'sd2048 : difference[11:0];
-  assign coarse = y_next[11:6];
-  assign slice_next = (coarse > 6'sd3) ? 3'sd3 : (coarse < -6'sd4) ? -3'sd4 : coarse[2:0];
+  assign coarse = difference[18:6];
+  assign slice_next = (coarse > 13'sd3) ? 3'sd3 : (coarse < -13'sd4) ? -3'sd4 : coarse[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,8 +83,14 @@ module tdec_dfe_slicer (
     slice <= slice_next;
   end
 
+  // the symbol tag holds for eight clocks, so its position is decoded a clock ahead
+  always_ff @(posedge clk) begin
+    position_first <= symbol_position == 10'd0;
+    position_last <= symbol_position == 10'd1023;
+  end
+
   // training level from the LFSR, reloaded with all ones at position 0
-  assign lfsr_now = (symbol_position == 10'd0) ? 11'h7ff : lfsr;
+  assign lfsr_now = position_first ? 11'h7ff : lfsr;
   assign training_level = $signed({~lfsr_now[10], lfsr_now[9], lfsr_now[8]});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,28 +125,29 @@ module tdec_dfe_slicer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
-        error_store[i] <= '0;
         update_store[i] <= 1'b0;
         ff_step_store[i] <= '0;
         fb_step_store[i] <= '0;
-        decision_store[i] <= '0;
         decision_store_valid[i] <= 1'b0;
       end
     end else if (y_valid) begin
-      error_store[symbol_parity] <= error_next;
       update_store[symbol_parity] <= symbol_in_block && symbol_adapt;
       ff_step_store[symbol_parity] <= symbol_ff_step;
       fb_step_store[symbol_parity] <= symbol_fb_step;
-      decision_store[symbol_parity] <= reference;
       decision_store_valid[symbol_parity] <= 1'b1;
     end
   end
 
-  // the fetch before a sequence starts already belongs to the next symbol
-  assign select = fetch_first ? ~parity : parity;
-  assign update_error = update_store[select] ? error_store[select] : 10'sd0;
-  assign ff_step = ff_step_store[parity];
-  assign fb_step = fb_step_store[parity];
+  always_ff @(posedge clk) begin
+    if (y_valid) begin
+      error_store[symbol_parity] <= error_next;
+      decision_store[symbol_parity] <= reference;
+    end
+  end
+
+  assign update_error = update_store[update_select] ? error_store[update_select] : 10'sd0;
+  assign ff_step = ff_step_store[update_select];
+  assign fb_step = fb_step_store[update_select];
   assign decision = decision_store[~parity];
   assign decision_valid = decision_store_valid[~parity];
 
@@ -148,12 +160,17 @@ module tdec_dfe_slicer (
     end
   end
 
+  // e = 32 h + l gives e^2 = 1024 h^2 + 64 h l + l^2, three small products added in the accumulation
   always_ff @(posedge clk) begin
-    square <= 19'(error * error);
+    square_first <= position_first;
+    square_low <= $signed({1'b0, error[4:0]}) * $signed({1'b0, error[4:0]});
+    square_cross <= $signed(error[9:5]) * $signed({1'b0, error[4:0]});
+    square_high <= $signed(error[9:5]) * $signed(error[9:5]);
     soft_delayed <= soft_symbol;
   end
 
-  assign energy_total = ((symbol_position == 10'd0) ? 29'd0 : energy_sum) + 29'(square);
+  assign energy_total = (square_first ? 29'd0 : energy_sum) + 29'(square_low) + (29'(square_cross) <<< 6)
+    + (29'(square_high) <<< 10);
 
   always_ff @(posedge clk) begin
     if (square_valid && symbol_in_block) begin
@@ -167,7 +184,7 @@ module tdec_dfe_slicer (
       energy_valid <= 1'b0;
     end else begin
       symbol_write <= square_valid && symbol_in_block;
-      energy_valid <= square_valid && symbol_in_block && symbol_position == 10'd1023;
+      energy_valid <= square_valid && symbol_in_block && position_last;
     end
   end
 

@@ -2,9 +2,10 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/dfe
 PYTHON ?= python3
 VERILATOR ?= verilator
+YOSYS ?= yosys
+OPENROAD ?= openroad
 SEED ?= 1
 FB_TAPS ?= 64
-ROUNDING ?= 1
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 RTL := $(ROOT)/rtl/tdec_clock_gate.sv \
@@ -15,14 +16,11 @@ RTL := $(ROOT)/rtl/tdec_clock_gate.sv \
 BENCH := tb_dfe.sv
 KIT := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 
-NAME := fb$(FB_TAPS)_round$(ROUNDING)
+NAME := fb$(FB_TAPS)
 SIMULATION := $(BUILD)/sim_$(NAME)
 VECTORS := $(BUILD)/vectors_$(NAME)_seed$(SEED)
-ifeq ($(ROUNDING),0)
-FLOOR := --floor
-endif
 
-.PHONY: run all corrupt lint clean
+.PHONY: run all corrupt lint timing clean
 
 run: $(SIMULATION)/Vtb_dfe $(VECTORS)/writes.txt
 	$(SIMULATION)/Vtb_dfe +vectors=$(VECTORS) | tee $(SIMULATION)/run.log
@@ -32,25 +30,37 @@ all:
 	$(MAKE) run FB_TAPS=48
 	$(MAKE) run FB_TAPS=64
 	$(MAKE) run FB_TAPS=96
-	$(MAKE) run FB_TAPS=64 ROUNDING=0
 
 # one flipped expected soft symbol must give UNIT FAIL
 corrupt: $(SIMULATION)/Vtb_dfe
-	$(PYTHON) make_vectors.py --out $(BUILD)/vectors_corrupt --seed $(SEED) --fb-taps $(FB_TAPS) $(FLOOR) --corrupt
+	$(PYTHON) make_vectors.py --out $(BUILD)/vectors_corrupt --seed $(SEED) --fb-taps $(FB_TAPS) --corrupt
 	! $(SIMULATION)/Vtb_dfe +vectors=$(BUILD)/vectors_corrupt > $(BUILD)/corrupt.log 2>&1
 	grep '^UNIT FAIL' $(BUILD)/corrupt.log
 
 $(VECTORS)/writes.txt: make_vectors.py $(ROOT)/model/dfe.py $(ROOT)/model/codes.py $(ROOT)/model/params.py
-	$(PYTHON) make_vectors.py --out $(VECTORS) --seed $(SEED) --fb-taps $(FB_TAPS) $(FLOOR)
+	$(PYTHON) make_vectors.py --out $(VECTORS) --seed $(SEED) --fb-taps $(FB_TAPS)
 
 $(SIMULATION)/Vtb_dfe: $(RTL) $(BENCH)
 	mkdir -p $(SIMULATION)
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_dfe \
-	  -GFB_TAPS=$(FB_TAPS) -GROUNDING=$(ROUNDING) --Mdir $(SIMULATION) $(KIT) $(RTL) $(BENCH) \
+	  -GFB_TAPS=$(FB_TAPS) --Mdir $(SIMULATION) $(KIT) $(RTL) $(BENCH) \
 	  > $(SIMULATION)/verilate.log 2>&1 || (tail -40 $(SIMULATION)/verilate.log; false)
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module tdec_dfe $(KIT) $(RTL) lint_waivers.vlt
 
+# unit synthesis at the slow corner, every register-to-register path within the budget
+TIMING := $(BUILD)/timing_fb$(FB_TAPS)
+
+timing:
+	mkdir -p $(TIMING)
+	TMPDIR=/tmp FB_TAPS=$(FB_TAPS) OUT=$(TIMING) $(YOSYS) -q -l $(TIMING)/synth.log -c synth.tcl > /dev/null
+	OUT=$(TIMING) $(OPENROAD) -no_init -exit timing.tcl > $(TIMING)/timing.log 2>&1
+	grep -m1 'cells$$' $(TIMING)/stat.txt
+	awk '/^worst slack max/ {found = 1; slack = $$4} \
+	  END {if (!found) {print "TIMING FAIL no worst slack in the report"; exit 1} \
+	  if (slack < 0) {print "TIMING FAIL worst slack " slack " ns"; exit 1} \
+	  print "TIMING PASS worst slack " slack " ns, FB_TAPS $(FB_TAPS)"}' $(TIMING)/timing.log
+
 clean:
-	rm -rf $(BUILD)/sim_* $(BUILD)/vectors_*
+	rm -rf $(BUILD)/sim_* $(BUILD)/vectors_* $(BUILD)/timing_*

@@ -11,7 +11,7 @@ from codes import training_levels  # noqa: E402
 from dfe import Equalizer, FB_STEP, FF_STEP, SELF_CHECK_CHANNEL, block_energy, channel_samples  # noqa: E402
 
 # cycles from a sequence start to its symbol_write
-WRITE_LATENCY = 14
+WRITE_LATENCY = 15
 
 
 class Stimulus:
@@ -109,7 +109,6 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fb-taps", type=int, default=64)
-    parser.add_argument("--floor", action="store_true", help="updates without rounding")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected soft symbol")
     arguments = parser.parse_args()
 
@@ -118,7 +117,7 @@ def main():
     values = channel_samples(stimulus.levels, SELF_CHECK_CHANNEL, 24.0, arguments.seed + 1)
     starts = sequences(stimulus.samples, values)
 
-    equalizer = Equalizer(arguments.fb_taps, rounding=not arguments.floor)
+    equalizer = Equalizer(arguments.fb_taps)
     writes = []
     energies = []
     errors = []

@@ -3,7 +3,6 @@
 module tb_dfe;
 
   parameter int FB_TAPS = 64;
-  parameter bit ROUNDING = 1'b1;
 
   localparam int MAX_SAMPLES = 16384;
   localparam int MAX_WRITES = 16384;
@@ -47,8 +46,7 @@ module tb_dfe;
   string vectors;
 
   tdec_dfe #(
-    .FB_TAPS  (FB_TAPS),
-    .ROUNDING (ROUNDING)
+    .FB_TAPS (FB_TAPS)
   ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
