@@ -54,7 +54,7 @@ Name                   Value    Meaning
 ``BLOCK_SYMBOLS``      1,024    symbols per block
 ``SYMBOL_CYCLES``      8        cycles per symbol at the nominal sample rate
 ``FF_TAPS``            24       feedforward taps
-``FB_TAPS``            64       feedback taps (parameter, 48 to 96 in steps of 8)
+``FB_TAPS``            48       feedback taps (parameter, 48 to 96 in steps of 8)
 ``CURSOR``             10       feedforward tap that holds the cursor
 ``SLOT_DELAY`` (D)     128      cycles from a block's last sample to its slot 0
 ``SLOT_LENGTHS``       1,638, 1,638, 1,638, 1,639, 1,639, repeated for slots 5 to 9
@@ -188,7 +188,7 @@ read. So ``y[m]`` is computed with the updates of errors up to ``e[m-3]``:
 
 where ``round(v, s) = (v + 2^(s-1)) >>> s`` for s > 0 and v for s = 0. The
 updates round half up because a plain floor shift loses half an LSB on
-average in every update, and the 64 feedback taps then drift together in
+average in every update, and the feedback taps then drift together in
 decision-directed operation (290 to 682 wrong decisions per block in the
 model, against 2 to 6 with rounding).
 

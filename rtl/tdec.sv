@@ -17,7 +17,7 @@ module tdec (
   output logic [15:0] scan_out
 );
 
-  localparam int FB_TAPS = 64;
+  localparam int FB_TAPS = 48;
   localparam int RD_LATENCY = 4;
 
   // chains are stitched after placement
