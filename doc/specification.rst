@@ -86,7 +86,13 @@ before it has been written after reset (see `Memories`_).
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
 ``tdec_clock_gate``. Their test enable is ``scan_en``, so that every gated
-register shifts in scan mode.
+register shifts in scan mode. Registers behind a clock gate carry no reset:
+the synchronizer's output can start low and then never falls, so a gated
+register with an asynchronous reset would see neither a clock nor a reset
+edge. The reset state of gated storage is set from the free-running clock
+instead (the equalizer's first sequence after reset writes the initial
+coefficients, and a count of sequences since reset masks delay-line entries
+that were never filled).
 
 Ingress and configuration
 -------------------------

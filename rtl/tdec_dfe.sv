@@ -25,6 +25,7 @@ module tdec_dfe #(
 
   localparam int CURSOR = 10;
   localparam logic [4:0] FLUSH_GAP = 5'd16;
+  localparam logic [6:0] FILL_LIMIT = 7'(FB_TAPS + 2);
 
   typedef struct packed {
     logic       in_block;
@@ -57,8 +58,9 @@ module tdec_dfe #(
   logic [9:0] next_data;
   logic line_clk;
   tag_t tag_line [CURSOR];
-  logic [CURSOR-1:0] tag_line_in_block;
   tag_t symbol_tag;
+  logic [6:0] filled;
+  logic startup;
   logic symbol_in_block;
   logic restart_next;
   logic restart;
@@ -186,6 +188,22 @@ module tdec_dfe #(
     end
   end
 
+  // samples shifted in since reset
+  // registers behind the gated clocks have no reset and start with any value, so a line
+  // entry reads as empty until this count shows it written (entry i once filled > i)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else if (shift && filled != FILL_LIMIT) begin
+      filled <= filled + 7'd1;
+    end
+  end
+
+  // the first sequence after reset writes the initial coefficients back in its eight clocks,
+  // as before a restart, and the update pipeline carries only zero errors until a symbol of a
+  // block has been sliced
+  assign startup = filled < 7'd2;
+
   // tags wait CURSOR samples for their symbol
   tdec_clock_gate u_line_gate (
     .clk       (clk),
@@ -202,17 +220,16 @@ module tdec_dfe #(
     symbol_tag <= tag_line[CURSOR-1];
   end
 
-  always_ff @(posedge line_clk or negedge rst_n) begin
+  assign symbol_in_block = symbol_tag.in_block && filled > 7'(CURSOR);
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_line_in_block <= '0;
-      symbol_in_block <= 1'b0;
       restart_next <= 1'b0;
       restart <= 1'b0;
       drop <= 1'b0;
-    end else begin
-      tag_line_in_block <= {tag_line_in_block[CURSOR-2:0], next_tag.in_block};
-      symbol_in_block <= tag_line_in_block[CURSOR-1];
-      restart_next <= tag_line_in_block[CURSOR-2] && tag_line[CURSOR-2].restart;
+    end else if (shift) begin
+      // the mask keeps an unknown start value of the tag line away from the coefficient writes
+      restart_next <= tag_line[CURSOR-2].in_block && tag_line[CURSOR-2].restart && filled > 7'(CURSOR - 2);
       restart <= restart_next;
       drop <= restart_next || restart;
     end
@@ -251,6 +268,8 @@ module tdec_dfe #(
     .active       (active),
     .phase        (phase),
     .fetch_select (fetch_select),
+    .filled       (filled),
+    .startup      (startup),
     .restart_next (restart_next),
     .drop         (drop),
     .update_error (update_error),
@@ -270,6 +289,8 @@ module tdec_dfe #(
     .active         (active),
     .phase          (phase),
     .fetch_select   (fetch_select),
+    .filled         (filled),
+    .startup        (startup),
     .restart_next   (restart_next),
     .drop           (drop),
     .update_error   (update_error),

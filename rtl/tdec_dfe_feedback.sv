@@ -10,6 +10,8 @@ module tdec_dfe_feedback #(
   input  logic               active,
   input  logic [2:0]         phase,
   input  logic [7:0]         fetch_select,
+  input  logic [6:0]         filled,
+  input  logic               startup,
   input  logic               restart_next,
   input  logic               drop,
   input  logic signed [9:0]  update_error,
@@ -107,11 +109,10 @@ module tdec_dfe_feedback #(
     end
   end
 
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_valid <= '0;
-    end else begin
-      line_valid <= {line_valid[FB_TAPS-2:0], decision_valid};
+  // entries not yet written read as empty, and the first two shifts after reset carry no decision
+  always_comb begin
+    for (int i = 0; i < FB_TAPS; i++) begin
+      line_valid[i] = filled > 7'(i + 2);
     end
   end
 
@@ -182,21 +183,16 @@ module tdec_dfe_feedback #(
     end
   end
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_initial <= 1'b0;
-      write_keep <= 1'b1;
-    end else begin
-      write_initial <= restart_next;
-      write_keep <= drop;
-    end
+  always_ff @(posedge ring_clk) begin
+    write_initial <= restart_next;
+    write_keep <= drop;
   end
 
   // before a restart the initial values are written back, so that the restart reads them
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       tap_sum[l] = 18'(ring[GROUPS-1][l]) + 18'(update_addend[l]) + 18'(update_carry[l]);
-      if (write_initial) begin
+      if (write_initial || startup) begin
         tap_next[l] = 16'sd0;
       end else if (write_keep) begin
         tap_next[l] = ring[GROUPS-1][l];
@@ -211,20 +207,12 @@ module tdec_dfe_feedback #(
   end
 
   // coefficient ring, group s at the head in clock s, written back one clock after its read
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        for (int l = 0; l < LANES; l++) begin
-          ring[g][l] <= 16'sd0;
-        end
-      end
-    end else begin
-      for (int g = 0; g < GROUPS - 2; g++) begin
-        ring[g] <= ring[g+1];
-      end
-      ring[GROUPS-2] <= tap_next;
-      ring[GROUPS-1] <= ring[0];
+  always_ff @(posedge ring_clk) begin
+    for (int g = 0; g < GROUPS - 2; g++) begin
+      ring[g] <= ring[g+1];
     end
+    ring[GROUPS-2] <= tap_next;
+    ring[GROUPS-1] <= ring[0];
   end
 
   // products, group sums and accumulation

@@ -7,6 +7,8 @@ module tdec_dfe_feedforward (
   input  logic               active,
   input  logic [2:0]         phase,
   input  logic [7:0]         fetch_select,
+  input  logic [6:0]         filled,
+  input  logic               startup,
   input  logic               restart_next,
   input  logic               drop,
   input  logic signed [9:0]  update_error,
@@ -106,11 +108,9 @@ module tdec_dfe_feedforward (
   end
 
   // entries not yet written since reset read as zero samples
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_valid <= '0;
-    end else begin
-      line_valid <= {line_valid[LENGTH-2:0], 1'b1};
+  always_comb begin
+    for (int i = 0; i < LENGTH; i++) begin
+      line_valid[i] = filled > 7'(i);
     end
   end
 
@@ -121,8 +121,12 @@ module tdec_dfe_feedforward (
       fetch_update[l] = '0;
       if (fetch_select[0]) begin
         // group 0 is fetched before the line shifts
+        // the first sequence after reset reads coefficients not yet written, so its only
+        // sample, x[n] on c[0], is taken as zero, which is the product with c[0]'s initial value
         if (l == 0) begin
-          fetch_sample[l] = sample_in;
+          if (filled != '0) begin
+            fetch_sample[l] = sample_in;
+          end
         end else if (line_valid[l-1]) begin
           fetch_sample[l] = line_data[l-1];
         end
@@ -186,23 +190,18 @@ module tdec_dfe_feedforward (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_initial <= '{1'b0, 1'b0};
-      write_keep <= '{1'b1, 1'b1};
-    end else begin
-      write_initial[0] <= restart_next;
-      write_initial[1] <= write_initial[0];
-      write_keep[0] <= drop;
-      write_keep[1] <= write_keep[0];
-    end
+  always_ff @(posedge ring_clk) begin
+    write_initial[0] <= restart_next;
+    write_initial[1] <= write_initial[0];
+    write_keep[0] <= drop;
+    write_keep[1] <= write_keep[0];
   end
 
   // before a restart the initial values are written back, so that the restart reads them
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       tap_sum[l] = 21'(ring[GROUPS-2][l]) + 21'(update_delta[l]) + 21'(update_round[l]);
-      if (write_initial[1]) begin
+      if (write_initial[1] || startup) begin
         tap_next[l] = (phase == CURSOR_WRITE_PHASE && l == CURSOR_LANE) ? CURSOR_INITIAL : 16'sd0;
       end else if (write_keep[1]) begin
         tap_next[l] = ring[GROUPS-2][l];
@@ -217,33 +216,19 @@ module tdec_dfe_feedforward (
   end
 
   // coefficient ring, group s at the head in clock s, written back two clocks after its read
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        for (int l = 0; l < LANES; l++) begin
-          ring[g][l] <= (g == 3 && l == CURSOR_LANE) ? CURSOR_INITIAL : 16'sd0;
-        end
-      end
-    end else begin
-      for (int g = 0; g < GROUPS - 3; g++) begin
-        ring[g] <= ring[g+1];
-      end
-      ring[GROUPS-3] <= tap_next;
-      ring[GROUPS-2] <= ring[GROUPS-1];
-      ring[GROUPS-1] <= ring[0];
+  always_ff @(posedge ring_clk) begin
+    for (int g = 0; g < GROUPS - 3; g++) begin
+      ring[g] <= ring[g+1];
     end
+    ring[GROUPS-3] <= tap_next;
+    ring[GROUPS-2] <= ring[GROUPS-1];
+    ring[GROUPS-1] <= ring[0];
   end
 
   // three times the head group, formed one active clock ahead
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        ring_triple[l] <= '0;
-      end
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        ring_triple[l] <= 18'(ring[1][l]) + (18'(ring[1][l]) <<< 1);
-      end
+  always_ff @(posedge ring_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      ring_triple[l] <= 18'(ring[1][l]) + (18'(ring[1][l]) <<< 1);
     end
   end
 

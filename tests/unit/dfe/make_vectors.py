@@ -75,6 +75,17 @@ def scenario(generator):
     return stimulus
 
 
+def start_scenario(generator):
+    # a block from the first sample after reset, so that every early decision and
+    # coefficient reaches the adaptation
+    stimulus = Stimulus(generator)
+    stimulus.cycle = 0
+    stimulus.block(0, training=True, first_gap=0)
+    stimulus.block(1)
+    stimulus.gap(300)
+    return stimulus
+
+
 def sequences(samples, values):
     """Start cycle, value and tag of every sample into the equalizer, zero samples included."""
     starts = []
@@ -110,10 +121,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fb-taps", type=int, default=64)
     parser.add_argument("--corrupt", action="store_true", help="flip one expected soft symbol")
+    parser.add_argument("--start", action="store_true", help="a block from the first sample after reset")
     arguments = parser.parse_args()
 
     generator = random.Random(arguments.seed)
-    stimulus = scenario(generator)
+    stimulus = start_scenario(generator) if arguments.start else scenario(generator)
     values = channel_samples(stimulus.levels, SELF_CHECK_CHANNEL, 24.0, arguments.seed + 1)
     starts = sequences(stimulus.samples, values)
 

@@ -9,7 +9,7 @@ module tb_dfe;
   localparam int MAX_ENERGIES = 64;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic sample_valid = 1'b0;
   logic [9:0] sample_data = '0;
   logic sample_in_block = 1'b0;
@@ -44,6 +44,8 @@ module tb_dfe;
   int fields;
   int file;
   string vectors;
+  bit reset_held;
+  int reset_edges = 0;
 
   tdec_dfe #(
     .FB_TAPS (FB_TAPS)
@@ -71,6 +73,10 @@ module tb_dfe;
   );
 
   always #5 clk = ~clk;
+
+  always @(negedge rst_n) begin
+    reset_edges++;
+  end
 
   task automatic fail(string message);
     failures++;
@@ -152,10 +158,19 @@ module tb_dfe;
     next_sample = 0;
     next_write = 0;
     next_energy = 0;
-    // a falling edge, so that registers behind gated clocks take their reset
-    #1 rst_n = 1'b0;
+    // with +reset_held the reset net is low from time 0 and never falls, as after
+    // a power-up with the synchronizer's last stage at 0
+    reset_held = $test$plusargs("reset_held");
+    if (!reset_held) begin
+      rst_n = 1'b1;
+      #1 rst_n = 1'b0;
+    end
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
+    if (reset_edges != (reset_held ? 0 : 1)) begin
+      $display("UNIT FAIL %0d falling edges of rst_n, expected %0d", reset_edges, reset_held ? 0 : 1);
+      $fatal(1);
+    end
     forever begin
       @(posedge clk);
       cycle++;
@@ -207,11 +222,12 @@ module tb_dfe;
           fail($sformatf("%0d of %0d energies seen", next_energy, energies));
         end
         if (failures == 0) begin
-          $display("UNIT PASS %0d samples, %0d soft symbols, %0d energies, FB_TAPS %0d", samples, writes,
-            energies, FB_TAPS);
+          $display("UNIT PASS %0d samples, %0d soft symbols, %0d energies, FB_TAPS %0d%s", samples, writes,
+            energies, FB_TAPS, reset_held ? ", reset held from time 0" : "");
           $finish;
         end else begin
-          $display("UNIT FAIL %0d mismatches, FB_TAPS %0d", failures, FB_TAPS);
+          $display("UNIT FAIL %0d mismatches, FB_TAPS %0d%s", failures, FB_TAPS,
+            reset_held ? ", reset held from time 0" : "");
           $fatal(1);
         end
       end
