@@ -132,8 +132,8 @@ module tdec_dfe_slicer (
       end
     end else if (y_valid) begin
       update_store[symbol_parity] <= symbol_in_block && symbol_adapt;
-      ff_step_store[symbol_parity] <= symbol_ff_step;
-      fb_step_store[symbol_parity] <= symbol_fb_step;
+      ff_step_store[symbol_parity] <= symbol_in_block ? symbol_ff_step : 4'd0;
+      fb_step_store[symbol_parity] <= symbol_in_block ? symbol_fb_step : 4'd0;
       decision_store_valid[symbol_parity] <= 1'b1;
     end
   end
@@ -146,6 +146,8 @@ module tdec_dfe_slicer (
   end
 
   assign update_error = update_store[update_select] ? error_store[update_select] : 10'sd0;
+  // steps outside blocks are stored as 0: their update is zero anyway, and an
+  // unfilled tag would otherwise turn it into an unknown in four-state simulation
   assign ff_step = ff_step_store[update_select];
   assign fb_step = fb_step_store[update_select];
   assign decision = decision_store[~parity];
