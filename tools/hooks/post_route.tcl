@@ -1,0 +1,4 @@
+# repair setup, hold and limits on the extracted routes, routing again in place
+repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+  -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+  -design_args [list -slew_margin $::slew_margin]

@@ -1,0 +1,44 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis
+SYNTH_DONT_USE := *probe* *lpflow* *bleeder* *__edf* *__sdf* *__sedf* *__dfbbn* *__dfrtn* *__dlx* *__dlr*
+synth_run = SYNTH_OUT=$(1) THREADS=$(THREADS) TOP=$(TOP) \
+  LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+  DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" UNITS="$(UNITS)" \
+  SDC=$(SDC_FUNC) SDC_DIR=$(SIGNOFF_DIR) \
+  $(SYNTH_TOOL) tools/synth.tcl
+
+# layout stages, each a script in a fresh session
+layout_run = FLOW_BUILD=$(BUILD) LAYOUT_HOOKS=tools/hooks \
+  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1)
+
+# equivalence
+# The scan outputs exist only in the netlist, so they are removed from the
+# reference and turned into inner wires in a copy of the netlist.
+equiv_reference = $(SYNTH_TOOL) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIB) \
+  --remove-port scan_out -o $(1) $(RTL_FILES)
+equiv_candidate = perl -0pe 's/,\s*scan_out\s*\)/)/; s/,\s*scan_out\s*,/,/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' $(1) > $(2)
+equiv_job = printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(TOP)'" \
+  "verilog_design2_top: '$(TOP)'" \
+  "liberty_files: ['in/cells.lib', 'in/sram.lib']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "hints: ['in/stages']" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL)" > $(1)/job.yaml
+equiv_run = (cd $(1) && $(EQUIV_TOOL) --config job.yaml)
+
+# simulation
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
