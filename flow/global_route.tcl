@@ -1,0 +1,27 @@
+set stage_input $::env(FLOW_BUILD)/cts.odb
+source flow/load.tcl
+source flow/reports.tcl
+set stage global_route
+
+# port budgets count from the tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports $scan_enable_port]
+set_propagated_clock [all_clocks]
+
+report_congestion $stage
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# antenna diodes on the routes, then legal rows and the routes again
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+report_stage $stage 1 global_routing
+write_db $build/$stage.odb
+write_def $build/$stage.def

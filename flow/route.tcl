@@ -1,0 +1,33 @@
+set stage_input $::env(FLOW_BUILD)/global_route.odb
+source flow/load.tcl
+source flow/reports.tcl
+set stage route
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports $scan_enable_port]
+set_propagated_clock [all_clocks]
+
+# signal routes on met1 to met4, under the met5 supply straps
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $build/reports/$stage.drc.rpt -or_seed $route_seed
+
+# repairs on the routes place cells too, with the same room beside tie cells
+set_placement_padding -masters $tie_master -left 1 -right 1
+run_hook post_route
+
+# fill, then the checks of the finished layout
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $build/reports/$stage.antenna.rpt
+
+report_stage $stage 1 routed
+write_db $build/$stage.odb
+write_def $build/$stage.def
+write_verilog $build/$stage.v
