@@ -20,9 +20,6 @@ XCHECK_DIR := $(VERIFY_BUILD)/xcheck
 .PHONY: xcheck xcheck-packet scan-check
 
 # The packet run goes on through the first data and status packet of a block.
-# It fails on the RTL and passes on the netlist. The equalizer stores the step
-# fields of its unfilled tag line, and a zero update shifted by an unknown step
-# is unknown in four-state RTL, while the netlist's shifter resolves it to 0.
 xcheck-packet: XCHECK_CYCLES := 25000
 xcheck-packet: XCHECK_DIR := $(VERIFY_BUILD)/xcheck_packet
 
