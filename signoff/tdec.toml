@@ -1,13 +1,18 @@
 include = "signoff/tdec.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/tdec.v"
-def = "build/flow/final/tdec.def"
-gds = "build/flow/final/tdec.gds"
+synth = "$build/synth/tdec.v"
+def = "$build/final/tdec.def"
+gds = "$build/final/tdec.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+# the layout's run-time copy, whose input pins carry an antenna gate area
+lef = "$build/views/sram.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
