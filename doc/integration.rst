@@ -3,7 +3,7 @@ Integration notes
 
 ``tdec`` is delivered as a hard macro with its GDS, LEF abstract, Liberty
 timing views for the three corners, gate-level netlist, SPEF and the SDC of
-both modes. ``make views`` writes them under ``build/flow/views/``. The
+both modes. ``make views`` writes them under ``build/flow/handoff/``. The
 functional behaviour at the ports is given in :doc:`interface`.
 
 Placement and pins

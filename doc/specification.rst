@@ -533,3 +533,93 @@ All flops become scan flops and are stitched after placement into 16 chains
 by location, balanced within one flop. The scan ports stand in the RTL, with
 ``scan_out`` tied low until stitching. No chain ends on the reset
 synchronizer's first stage. The shift mode is timed at 25 MHz.
+
+Pipeline offsets
+----------------
+
+With t the edge at which a block's last sample is sampled at the pins, the
+ingress presents each sample to the equalizer at t + 1 and offers the block
+to the scheduler at t + 1. Slot 0 starts at t + 128, where the inner SISO's
+start flop is set, and slot 9 at t + 14,873. The equalizer writes a soft
+symbol 15 cycles after it receives the sample that completes it (up to 22
+cycles for a sample held behind a flush). Pass I1 ends 1,233 cycles after its
+start, an outer pass 1,100 cycles (rate 1/2) or 1,167 cycles (rate 1/4). The
+outer SISO's counts of pass O5 must be final 1,317 cycles after its start,
+because status byte 5 leaves then.
+
+Size
+----
+
+The first synthesis, at ``FB_TAPS`` 48, gave 67,419 cells: inner SISO 30,683,
+outer SISO 19,739, equalizer 10,200, byte packer 5,379, scheduler 723,
+interleaver 377, ingress 233, and the rest in wrappers and the top. Every
+unit came out above its planned count, mostly in window storage and the LLR
+trees, so the smallest accepted feedback length was chosen and the count
+still stands well above the estimate of 38,000 (review finding R6). Neither
+function nor window length was cut to reach it.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as tall. Its core area is the cell
+area with every flop counted as its scan twin, divided by the starting
+utilization of 46%, plus the macros with their 10 um halos:
+
+==============================  ===================================
+Quantity                        Value
+==============================  ===================================
+cell area with scan flops       795,358 um\ :sup:`2`
+macros with halos               7 x 475.3 x 466.46 = 1,551,959 um\ :sup:`2`
+core area                       795,358 / 0.46 + 1,551,959 = 3,280,998 um\ :sup:`2`
+die, on the row grid            2,305.06 x 1,441.60 um (3.323 mm\ :sup:`2`)
+utilization on the grid         45.94%
+==============================  ===================================
+
+The macros stand in two rows, 60 um apart. The north row (``u_sym0``,
+``u_sym1``, ``u_ext0``, ``u_ext1``, mirrored MX) has its top edge at 1,401.50
+um, 40.1 um below the north edge, and faces its read data and low address
+pins down to the logic band. The south row (``u_sym2``, ``u_ext2``,
+``u_ext3``, R0) stands under the three eastern columns with its top edge at
+490.70 um, 44.24 um above the south edge, and leaves the south-west corner to
+the equalizer. The band between the rows is 464 um tall. Both top edges lie
+0.8 um above a multiple of 6.9 um, where macro edges route cleanly. Soft
+blockages keep the 60 um gaps inside the rows for buffers and wires.
+
+Inputs ``in_*`` are on the west edge and outputs ``out_*`` on the east edge
+(met3). ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+are on the south edge west of ``u_sym2`` (met2), and ``clk`` enters in the
+gap between ``u_sym2`` and ``u_ext2``, under the centre of the band.
+
+At placement the densities with scan cells in place are 55.6% in the band,
+52.5% in the south-west corner, 55.9% west of the north row, 54.4% east of the
+rows and under 10% in the edge channels, against the limit of 60% (review
+finding R7).
+
+Power grid
+----------
+
+The grid has met1 rails (0.48 um), met4 straps of 1.6 um at a 50 um pitch and
+met5 straps of 3.0 um at a 60 um pitch. The met5 straps cross the SRAMs and
+join their met4 rings. The supply pins of ``vccd1`` and ``vssd1`` are 6 um
+pieces at both ends of every met5 strap, on the west and east edges, and the
+static IR analysis feeds the grid only there. Signals use met1 to met4.
+
+Clock tree
+----------
+
+One tree is built from a root at the centre of the band, fed by a trunk
+buffer from the ``clk`` pin up the gap between ``u_sym2`` and ``u_ext2``. The
+fourteen SRAM clock pins belong to the register tree and are balanced to its
+mean insertion delay within 0.2 ns, and the register skew target is 0.3 ns.
+The project's clock report gives both at every corner.
+
+Port budgets in the other mode
+------------------------------
+
+The specification's port budgets cover ``in_*`` and ``out_*`` in mode
+``func`` and the scan ports in mode ``shift``. So that every endpoint is
+timed in both modes, the scan ports carry the functional budgets (5.2 ns in,
+4.6 ns out) in ``func``, and the functional ports the tester's 10 ns in
+``shift``. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` are driven by
+``sky130_fd_sc_hd__buf_2``. ``rst_n`` is bounded by a 5 ns maximum delay to
+the synchronizer, with no hold check, because it is asynchronous.
