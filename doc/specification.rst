@@ -623,3 +623,13 @@ timed in both modes, the scan ports carry the functional budgets (5.2 ns in,
 ``shift``. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` are driven by
 ``sky130_fd_sc_hd__buf_2``. ``rst_n`` is bounded by a 5 ns maximum delay to
 the synchronizer, with no hold check, because it is asynchronous.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f76b0fa. At that commit the synthesized cell
+area with scan flops gives the outline above: a die of 2,305.06 x 1,441.60 um,
+3.323 mm\ :sup:`2`, at 46% of the area that the macros and halos leave. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, and a change that the frozen recursions ``tdec_inner_acs`` and
+``tdec_outer_acs`` take part in must be proved equal to them.
