@@ -43,11 +43,35 @@ in_cfg  in_sync  Meaning
 1       x        configuration word: tag in_data[9:7], value in_data[6:0]
 ======  =======  ===================================================
 
-Samples must be at least eight cycles apart; the nominal spacing is eight
-with an occasional nine. Configuration words may use any cycle, including the
-cycles between samples. The configuration tags and the rules for samples,
-blocks and discards are given in the specification (sections Ingress and
-configuration and Block acceptance).
+Samples must be at least eight cycles apart. The nominal spacing is eight
+cycles, with an occasional nine. Configuration words may use any cycle,
+including the cycles between samples. The rules for samples, blocks and
+discards are given in the specification (sections Ingress and configuration
+and Block acceptance).
+
+Configuration words
+-------------------
+
+``in_data[9:7]`` is the tag and ``in_data[6:0]`` the value. A configuration
+word is stored in a pending register and takes effect for the block that
+starts with the next ``in_sync``, for the equalizer from that block's first
+soft symbol on. A word arriving while two blocks are in flight never
+changes them.
+
+===  ================  =========  ========  ==============================================
+Tag  Name              Bits       Default   Effect
+===  ================  =========  ========  ==============================================
+0    ``ff_step``       [3:0]      9         feedforward step shift (mu_ff)
+1    ``fb_step``       [3:0]      5         feedback step shift (mu_fb)
+2    ``outer_rate``    [0]        0         0: rate 1/2, 1: rate 1/4
+3    ``training``      [0]        0         1: blocks carry the training sequence
+4    ``adapt``         [0]        1         0: coefficients are frozen
+5    ``eq_restart``    none       none      coefficients return to their initial values
+                                            at the next block's first soft symbol
+6-7  reserved                               ignored
+===  ================  =========  ========  ==============================================
+
+Tags 0 to 4 are held until changed. Tag 5 acts once.
 
 Output packets
 --------------
