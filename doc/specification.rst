@@ -395,6 +395,33 @@ The reliability counts of pass O5 are ``weak``, the number of information
 bits with ``|A(u)| < 16``, and ``marginal``, the number with ``16 <= |A(u)| <
 48`` (saturated at 255).
 
+Decoding performance
+~~~~~~~~~~~~~~~~~~~~
+
+The reference model decodes blocks at rate 1/2 on a multipath channel (taps
+0.12 at -3 symbols, 1.0 at 0, -0.2 at 2, 0.1 at 7, 0.12 at 24 and -0.08 at 45)
+after one training block, with six data blocks per point. Five iterations
+correct every block from 12 dB on, where one symbol in 2.4 is sliced wrongly
+and the uncoded bit error rate is 0.21. The table was made by
+``python3 model/performance.py`` at commit ff5e3af.
+
+======  ======  ===========  ========  ========  ========  ========  ========  ===========
+SNR dB  SER     uncoded BER  iter 1    iter 2    iter 3    iter 4    iter 5    blocks with
+                                                                              errors
+======  ======  ===========  ========  ========  ========  ========  ========  ===========
+10      0.503   0.255        0.145     0.089     0.075     0.051     0.038     5 of 6
+11      0.462   0.236        0.100     0.032     0.013     0.0047    0.0028    3 of 6
+12      0.415   0.213        0.048     0.0031    0         0         0         0 of 6
+13      0.369   0.189        0.012     0         0         0         0         0 of 6
+14      0.323   0.166        0.0021    0         0         0         0         0 of 6
+16      0.221   0.115        0         0         0         0         0         0 of 6
+======  ======  ===========  ========  ========  ========  ========  ========  ===========
+
+The first versions of the recursion modules ``tdec_inner_acs`` and
+``tdec_outer_acs`` are the frozen reference of the recursions. No
+restructuring has been made since, so no equivalence proof between versions
+exists yet.
+
 Memories
 --------
 
@@ -533,7 +560,8 @@ because status byte 5 leaves then.
 Size
 ----
 
-The first synthesis, at ``FB_TAPS`` 48, gave 67,419 cells: inner SISO 30,683,
+The block is one flat level, so timing across a hierarchy of hardened
+partitions does not arise. The first synthesis, at ``FB_TAPS`` 48, gave 67,419 cells: inner SISO 30,683,
 outer SISO 19,739, equalizer 10,200, byte packer 5,379, scheduler 723,
 interleaver 377, ingress 233, and the rest in wrappers and the top. Every
 unit came out above its planned count, mostly in window storage and the LLR
