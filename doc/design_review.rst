@@ -22,9 +22,9 @@ column names the test or run in this repository that covers the finding.
      - high
      - The inner recursion takes the plain maximum of four. The correction
        table stays in the outer recursion and in the pipelined LLR stages.
-     - Placed timing of the ``tdec_inner_acs`` path at the slow corner
-       (runs/placement record). Equivalence of any later restructuring with
-       the frozen recursion modules.
+     - Placed and routed timing of the ``tdec_inner_acs`` paths at the slow
+       corner (``runs/03-placement.rst``). Equivalence of any later
+       restructuring with the frozen recursion modules (none made yet).
    * - R2
      - State metrics of about 10 bits wrap under MSB-clear rescaling when the
        inputs saturate (spread up to 1,270 at outer rate 1/4), so survivors
@@ -71,8 +71,9 @@ column names the test or run in this repository that covers the finding.
      - Unit counts are recounted from storage. The first synthesis counts
        each unit, ``FB_TAPS`` is set to come nearest 38,000 cells, and the
        outline follows the measured area.
-     - Cell count per unit from the first synthesis (runs/ record of the
-       first synthesis) and the outline derived from it.
+     - Cell count per unit from the first synthesis
+       (``runs/01-first-synthesis.rst``) and the outline derived from it
+       (specification, sections Size and Floorplan).
    * - R7
      - Logic can only use the band and the south-west corner, about
        0.88 mm\ :sup:`2`, which the cells fill to 73 to 76% after repair and
@@ -81,8 +82,9 @@ column names the test or run in this repository that covers the finding.
      - Cells may also use the edge channels. The outline is computed from the
        synthesized area, and the floorplan script reports each region's
        density with scan cells in place, at most 60% at placement.
-     - Floorplan check in CI and the placement run record with region
-       densities and congestion.
+     - Floorplan check in CI (``make check-floorplan``) and the placement
+       record with region densities and congestion
+       (``runs/03-placement.rst``).
    * - R8
      - Each inner extrinsic output forks to a north and a south page, so
        scaling beside the page multiplexers needs four scalers, about 160
@@ -91,5 +93,14 @@ column names the test or run in this repository that covers the finding.
      - The ECO site is the inner SISO's extrinsic register ahead of the fork,
        with at least 3.5 ns of setup slack from it to the farther page
        multiplexer.
-     - Slack report of those paths in the base revision, and the ECO run's
-       cells_added and cells_moved figures.
+     - Slack of those paths in the base revision
+       (``runs/03-placement.rst``). The ECO run's cells_added and
+       cells_moved figures follow with the ECO.
+
+The reviewers also worked through these points and found no fault: the slot
+arithmetic and buffer rotation (three symbol buffers, two page sets, 139
+cycles of margin at the page hand-over), the use of the SRAM ports (never
+more than one read and one write per macro and cycle), the SRAM read budget
+(data valid about 6.4 ns after the edge), the address and write-data wires,
+the port budgets, the latency estimate, static IR drop with feeds at the west
+and east strap ends, the shift mode and the pin counts of the edges.
