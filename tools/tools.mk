@@ -42,3 +42,7 @@ equiv_run = (cd $(1) && $(EQUIV_TOOL) --config job.yaml)
 
 # simulation
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# the equivalence check under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence
