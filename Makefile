@@ -23,15 +23,17 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan FORCE
+.PHONY: views clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures
 .DELETE_ON_ERROR:
 
 all: gds picture
 
-# A stamp holds the hashes of a stage's inputs and is rewritten only when
-# these change, so a stage is redone for new content and never for a new date.
+# A stamp holds the hashes of a stage's inputs and its command line, and is
+# rewritten only when these change, so a stage is redone for new content and
+# never for a new date.
 stamp = mkdir -p $(dir $@) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -49,7 +51,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(BUILD)/stamps/views
 
 # synthesis
 $(BUILD)/stamps/synth: $(SRAM_LIB) $(SRAM_LEF) FORCE
-	@$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF),$(RTL_DEFINES) $(UNITS))
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF),$(call synth_run,$(BUILD)/synth))
 
 $(NETLIST): $(BUILD)/stamps/synth
 	rm -rf $(BUILD)/synth
@@ -60,25 +62,25 @@ synth: $(NETLIST)
 
 # layout stages, each from the previous stage's database
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	@$(call stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+	@$(call stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(call layout_run,flow/floorplan.tcl))
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	@$(call logged,$(call layout_run,flow/floorplan.tcl),floorplan)
 
 $(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb FORCE
-	@$(call stamp,$(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/global_place.tcl)
+	@$(call stamp,$(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/global_place.tcl,$(call layout_run,flow/global_place.tcl))
 
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place
 	@$(call logged,$(call layout_run,flow/global_place.tcl),global_place)
 
 $(BUILD)/stamps/scan_stitch: $(BUILD)/global_place.odb FORCE
-	@$(call stamp,$(BUILD)/global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl)
+	@$(call stamp,$(BUILD)/global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl,$(call layout_run,flow/scan_stitch.tcl))
 
 $(BUILD)/scan_stitch.odb: $(BUILD)/stamps/scan_stitch
 	@$(call logged,$(call layout_run,flow/scan_stitch.tcl),scan_stitch)
 
 $(BUILD)/stamps/place: $(BUILD)/scan_stitch.odb FORCE
-	@$(call stamp,$(BUILD)/scan_stitch.odb $(LAYOUT_COMMON) flow/place.tcl)
+	@$(call stamp,$(BUILD)/scan_stitch.odb $(LAYOUT_COMMON) flow/place.tcl,$(call layout_run,flow/place.tcl))
 
 $(BUILD)/place.odb: $(BUILD)/stamps/place
 	@$(call logged,$(call layout_run,flow/place.tcl),place)
@@ -89,7 +91,7 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/place.odb
 
 $(BUILD)/stamps/cts: $(BUILD)/place.odb FORCE
-	@$(call stamp,$(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl tools/hooks/post_cts.tcl)
+	@$(call stamp,$(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl tools/hooks/post_cts.tcl,$(call layout_run,flow/cts.tcl))
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	@$(call logged,$(call layout_run,flow/cts.tcl),cts)
@@ -97,13 +99,13 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
-	@$(call stamp,$(BUILD)/cts.odb $(LAYOUT_COMMON) flow/global_route.tcl)
+	@$(call stamp,$(BUILD)/cts.odb $(LAYOUT_COMMON) flow/global_route.tcl,$(call layout_run,flow/global_route.tcl))
 
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
 	@$(call logged,$(call layout_run,flow/global_route.tcl),global_route)
 
 $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
-	@$(call stamp,$(BUILD)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl tools/hooks/post_route.tcl)
+	@$(call stamp,$(BUILD)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl tools/hooks/post_route.tcl,$(call layout_run,flow/route.tcl))
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	@$(call logged,$(call layout_run,flow/route.tcl),route)
@@ -164,3 +166,105 @@ check-floorplan: $(BUILD)/place.odb
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff-early
+
+# hand-off views of the routed block
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SDC := $(BUILD)/abstract/$(TOP)_views.sdc
+HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+  $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+
+# The timing views are written without the ports' driving cell, which the
+# model would otherwise count into every arc of the block.
+$(VIEW_SDC): $(SDC_FUNC)
+	mkdir -p $(dir $@)
+	grep -q '^set_driving_cell .*-lib_cell' $<
+	grep -v '^set_driving_cell .*-lib_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(BUILD)/route.odb $(VIEW_SDC) flow/view_timing.tcl
+	mkdir -p $(HANDOFF)
+	@$(call logged,VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_timing.tcl),view_$*)
+
+$(HANDOFF)/$(TOP).lef: $(BUILD)/route.odb flow/view_lef.tcl
+	mkdir -p $(HANDOFF)
+	@$(call logged,VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_lef.tcl),view_lef)
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/route.odb
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/route.v $@
+
+$(HANDOFF)/$(TOP)_%.sdc: flow/constraints/$(TOP)_%.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+
+views: $(HANDOFF)/SHA256SUMS
+
+# clock arrivals at every corner, on the extracted parasitics of the views
+CLOCK_CORNERS := $(VIEW_CORNERS)
+CLOCK_REGISTER_SKEW := 0.3
+CLOCK_SRAM_OFFSET := 0.2
+CLOCK_SRAM_PINS := 14
+
+$(BUILD)/reports/clock_%.rpt: $(HANDOFF)/$(TOP)_%.spef flow/clock_report.tcl $(SDC_FUNC)
+	@$(call logged,CLOCK_CORNER=$* CLOCK_SPEF=$< $(call layout_run,flow/clock_report.tcl),clock_$*)
+
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/reports/clock_$(corner).rpt)
+	@tclsh flow/clock_summary.tcl $(BUILD)/reports "$(CLOCK_CORNERS)" $(CLOCK_REGISTER_SKEW) $(CLOCK_SRAM_OFFSET) $(CLOCK_SRAM_PINS)
+
+# project checks on the routed block
+scan-check: $(BUILD)/route.odb
+	$(MAKE) --no-print-directory -f tools/verify.mk scan-check VERIFY_BUILD=$(BUILD)/verify \
+	  SCAN_NETLIST=$(BUILD)/route.v SCAN_CHAINS=$(BUILD)/reports/scan_chains.rpt
+
+xcheck: $(BUILD)/route.odb
+	$(MAKE) --no-print-directory -f tools/verify.mk xcheck VERIFY_BUILD=$(BUILD)/verify \
+	  XCHECK_NETLIST=$(BUILD)/route.v
+
+# Each step runs even after one has failed, and the target fails at the end
+# if any did.
+run_steps = failed=""; \
+  for step in $(1); do \
+    echo "== $$step"; \
+    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+  done; \
+  echo "== summary"; \
+  for step in $(1); do \
+    case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "pass  $$step";; esac; \
+  done; \
+  test -z "$$failed"
+
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+# Only the verdict SIGNOFF PASS signs the block off.
+signoff-run: views
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/logs/signoff.log
+	@tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
+
+signoff: all views
+	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report)
+
+# CI, without the layout past placement
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+ci:
+	@$(call run_steps,ci-signoff ci-flow equivalence early check-floorplan)
+
+# small copies of the pictures for the run records
+RUN_PICTURE_WIDTH := 900
+
+runs/layout.png: $(BUILD)/route.png
+	convert $< -resize $(RUN_PICTURE_WIDTH)x -colors 256 PNG8:$@
+
+runs/placement.png: $(BUILD)/place.png
+	convert $< -resize $(RUN_PICTURE_WIDTH)x -colors 256 PNG8:$@
+
+run-pictures: runs/layout.png runs/placement.png
