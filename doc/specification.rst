@@ -561,13 +561,14 @@ Size
 ----
 
 The block is one flat level, so timing across a hierarchy of hardened
-partitions does not arise. The first synthesis, at ``FB_TAPS`` 48, gave 67,419 cells: inner SISO 30,683,
-outer SISO 19,739, equalizer 10,200, byte packer 5,379, scheduler 723,
-interleaver 377, ingress 233, and the rest in wrappers and the top. Every
-unit came out above its planned count, mostly in window storage and the LLR
-trees, so the smallest accepted feedback length was chosen and the count
-still stands well above the estimate of 38,000 (review finding R6). Neither
-function nor window length was cut to reach it.
+partitions does not arise. The synthesis of the frozen RTL, at ``FB_TAPS``
+48, gave 67,419 cells: inner SISO 30,683, outer SISO 19,739, equalizer
+10,200, byte packer 5,379, scheduler 723, interleaver 377, ingress 233, and
+the rest in wrappers and the top. The SISOs, the equalizer and the byte
+packer came out above their planned counts, mostly in window storage and
+the LLR trees, so the smallest accepted feedback length was chosen, and the
+count still stands well above the estimate of 38,000 (review finding R6).
+Neither function nor window length was cut to reach it.
 
 Floorplan
 ---------
