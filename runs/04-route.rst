@@ -66,6 +66,18 @@ launching and capturing pins, which the tree report gives as 1.961 ns
 between a register and the clock pin of a clock gate, and which the timing
 of each path already contains.
 
+One further layout was tried with the tree builder's skew bound lowered from
+0.25 to 0.15 ns (``clock_max_skew`` in the flow settings, built in a
+separate folder). The routed spread at ss_100C_1v60 grew to 0.351 ns (tt
+0.177, ff 0.111), with the latest sinks again the outer SISO's storage rows
+behind their own clock gates (``g_store[*].row0``) and the earliest in the
+byte packer. The bound is not what limits the spread: the gated storage rows
+sit one gate deeper than the free-running flops, and the builder balances
+gated against free branches only coarsely. The setting went back to 0.25 ns,
+and the miss is listed in ``signoff/pending`` under ``clock_skew``. A fix
+needs the gated branches balanced by hand (useful skew on the free branches,
+or the row gates' sinks clustered apart), in a later layout.
+
 The report was seen to fail on bad inputs: with a target of 0.01 ns
 (``make clock-report CLOCK_REGISTER_SKEW=0.01 CLOCK_SRAM_OFFSET=0.01``) every
 corner failed both targets, and run on copies of the reports, the summary
