@@ -230,15 +230,16 @@ xcheck: $(BUILD)/route.odb
 
 # Each step runs even after one has failed, and the target fails at the end
 # if any did.
-run_steps = failed=""; \
+run_steps = failed=""; passes=0; fails=0; \
   for step in $(1); do \
     echo "== $$step"; \
     $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
   done; \
   echo "== summary"; \
   for step in $(1); do \
-    case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "pass  $$step";; esac; \
+    case " $$failed " in *" $$step "*) echo "FAIL  $$step"; fails=$$((fails + 1));; *) echo "pass  $$step"; passes=$$((passes + 1));; esac; \
   done; \
+  echo "$$passes passed, $$fails failed"; \
   test -z "$$failed"
 
 SIGNOFF_OUT := build/signoff/$(TOP)
