@@ -76,5 +76,5 @@ Latency and rate
 ----------------
 
 A block of 1,024 symbols arrives every 8,192 cycles, and its first data byte
-leaves exactly 15,129 cycles after its last sample, at both code rates. The
+leaves exactly 15,193 cycles after its last sample, at both code rates. The
 frame decoder can rely on this constant.

@@ -43,8 +43,11 @@ in_cfg  in_sync  Meaning
 1       x        configuration word: tag in_data[9:7], value in_data[6:0]
 ======  =======  ===================================================
 
-Samples must be at least eight cycles apart. The nominal spacing is eight
-cycles, with an occasional nine. Configuration words may use any cycle,
+Samples are nominally eight cycles apart, with an occasional gap of nine
+and, while the front end's sampling instant jitters about a ``clk`` edge,
+gaps of nine and seven in turn. A sample is accepted at least seven cycles
+after the previous accepted one if that one has started in the equalizer,
+which holds whenever gaps of seven follow gaps of nine. Configuration words may use any cycle,
 including the cycles between samples. The rules for samples, blocks and
 discards are given in the specification (sections Ingress and configuration
 and Block acceptance).
@@ -65,6 +68,7 @@ Tag  Name              Bits       Default   Effect
 1    ``fb_step``       [3:0]      5         feedback step shift (mu_fb)
 2    ``outer_rate``    [0]        0         0: rate 1/2, 1: rate 1/4
 3    ``training``      [0]        0         1: blocks carry the training sequence
+                                            in all 1,024 positions
 4    ``adapt``         [0]        1         0: coefficients are frozen
 5    ``eq_restart``    none       none      coefficients return to their initial values
                                             at the next block's first soft symbol
@@ -78,14 +82,14 @@ Output packets
 
 For every accepted block the block sends one data packet and then one status
 packet. If the block's last sample is sampled at edge t, the first data byte
-is sampled by the receiver at edge t + 15,129.
+is sampled by the receiver at edge t + 15,193.
 
 =============  ======================  ==========================  =========
 Packet         Bytes                   Byte n at edge              Flags
 =============  ======================  ==========================  =========
-data, 1/2      128                     t + 15,129 + 8 n            out_start on byte 0
-data, 1/4      64                      t + 15,129 + 16 n           out_start on byte 0
-status         8                       t + 15,129 + 1,024 + 8 n    out_start on byte 0,
+data, 1/2      128                     t + 15,193 + 8 n            out_start on byte 0
+data, 1/4      64                      t + 15,193 + 16 n           out_start on byte 0
+status         8                       t + 15,193 + 1,024 + 8 n    out_start on byte 0,
                                                                    out_status on all
 =============  ======================  ==========================  =========
 
@@ -161,8 +165,9 @@ before an ``in_sync``
 rate change between blocks               each block keeps the rate that was pending at
                                          its ``in_sync``; the two blocks in flight may
                                          have different rates
-sample during an equalizer flush         the flush stops after the current zero sample
-                                         and the sample is taken next
+sample during an equalizer flush         the sample starts at the end of the current
+                                         zero sample's sequence, ahead of the next zero
+                                         sample, and counts among the ``CURSOR`` samples
 ``in_sync`` on the 1,025th sample        starts a new block; the previous one has
                                          ended normally
 =======================================  ==============================================

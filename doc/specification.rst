@@ -56,10 +56,15 @@ Name                   Value    Meaning
 ``FF_TAPS``            24       feedforward taps
 ``FB_TAPS``            48       feedback taps (parameter, 48 to 96 in steps of 8)
 ``CURSOR``             10       feedforward tap that holds the cursor
-``SLOT_DELAY`` (D)     128      cycles from a block's last sample to its slot 0
+``SLOT_DELAY`` (D)     192      cycles from a block's last sample to its slot 0
 ``SLOT_LENGTHS``       1,638, 1,638, 1,638, 1,639, 1,639, repeated for slots 5 to 9
 ``BYTE_DELAY`` (P)     256      cycles from the start of slot 9 to the first data byte
-``LATENCY``            15,129   D + slots 0 to 8 (14,745) + P
+``LATENCY``            15,193   D + slots 0 to 8 (14,745) + P
+``MIN_GAP``            7        fewest cycles between two accepted samples
+``MAX_WAIT``           8        most cycles an accepted sample waits for the equalizer
+``FLUSH_SLACK``        136      extra cycles a following sample may take before a flush
+``WINDOW_END``         8,320    latest end of a block after the previous accepted one
+``RESUME_INTERVAL``    14,745   earliest end after it that leaves the slot structure
 ``PASS_LIMIT``         1,500    cycles a pass may take, from its slot's start
 ``WINDOW``             32       trellis steps per window, both SISOs
 ``STREAMS``            12       trellis streams of the inner code
@@ -74,7 +79,10 @@ Clocking and reset
 carries the 25 MHz scan clock ``scan_clk``. The front end's symbol clock is
 not locked to ``clk``: 86.10 MHz is 24 ppm above eight times 10.762238 Msym/s,
 so samples arrive eight cycles apart with a nine-cycle gap about once every
-5,000 symbols.
+5,000 symbols. While the sampling instant drifts across a ``clk`` edge, the
+timing recovery's jitter can move single samples to either side of it, so
+that gaps of nine and seven cycles alternate (9, 7, 9, 7) for a while where
+one nine-cycle gap would be ideal. Both gaps are normal input.
 
 ``rst_n`` asserts asynchronously and is released through the two-flop
 synchronizer ``tdec_reset_sync``. With ``test_mode`` high the internal reset
@@ -105,16 +113,21 @@ symbol of a block.
 Sample rules
 ~~~~~~~~~~~~
 
-* A sample that arrives fewer than eight cycles after the previous accepted
-  sample is dropped, together with its ``in_sync``. The block being received
-  is marked with a spacing error and will be discarded at its end.
+* A sample is accepted when it is sampled at least ``MIN_GAP`` (7) cycles
+  after the previous accepted sample and the previous accepted sample has
+  started its equalizer sequence at or before that edge (see `Sequence
+  start`_). Otherwise it is dropped, together with its ``in_sync``, and the
+  block being received is marked with a spacing error and will be discarded
+  at its end. Every accepted sample therefore waits at most ``MAX_WAIT`` (8)
+  cycles for the equalizer.
 * A sample with ``in_sync`` starts a new block at position 0. If the previous
   block had fewer than 1,024 samples it is discarded (early sync).
 * The 1,024th sample of a block ends it. The block is then offered to the
   scheduler (see `Block acceptance`_).
 * The spacing is measured from the previous accepted sample. The first sample
   after reset is never dropped. A dropped sample has no other effect: it does
-  not set ``outside`` and does not restart the flush timer.
+  not set ``outside`` and does not count as a sample that follows a block
+  (see `Flush`_).
 * A block with a spacing error goes on counting accepted samples and ends at
   its 1,024th sample or at an early sync, and is discarded once. If an early
   sync ends it, both reasons are reported.
@@ -140,9 +153,20 @@ Equalizer
 The equalizer is a decision-feedback equalizer with ``FF_TAPS`` feedforward
 taps on the samples and ``FB_TAPS`` feedback taps on past decisions. It is
 time-multiplexed over the eight clocks of a symbol, three feedforward and
-``FB_TAPS/8`` feedback taps a clock, and starts its sequence on each accepted
-sample. A sample that arrives while the sequence of the previous one is still
-running waits in a one-entry holding register.
+``FB_TAPS/8`` feedback taps a clock, and runs one eight-clock sequence for
+each accepted sample and each zero sample of a flush.
+
+Sequence start
+~~~~~~~~~~~~~~
+
+Times below are pin edges: a sequence that starts at edge s is the one that a
+sample sampled at s would start at once, and the equalizer is free at edges s
++ 8 and later. An accepted sample sampled at edge a starts its sequence at
+``max(a, s' + 8)``, where s' is the start of the previous sequence of a real or
+zero sample. Until then it waits in a one-entry holding register, at most
+``MAX_WAIT`` cycles by the sample rules, and a sample that waits starts ahead
+of any zero sample. So the sequences of real samples keep their order and
+start at least eight cycles apart, whatever the gaps at the pins.
 
 Arithmetic
 ~~~~~~~~~~
@@ -192,28 +216,39 @@ Flush
 ~~~~~
 
 The last ``CURSOR`` soft symbols of a block need the ``CURSOR`` samples that
-follow its 1,024th sample, normally the first samples of the next block. Let t
-be the edge at which the latest sample was sampled at the pins. If fewer than
-``CURSOR`` samples have followed a block's 1,024th sample and no sample is
-sampled at edges t + 1 to t + 15, the equalizer feeds zero samples as if they
-had been sampled at edges t + 16, t + 24, t + 32 and so on, until ``CURSOR``
-samples (real or zero) have followed the 1,024th sample. Zero samples stay in
-the delay line, and their own outputs belong to no block. The flush follows
-the 1,024th sample of every block, whether the block is later accepted or
-discarded, and its zero samples count in the block's energy like any other
-input of its last soft symbols.
+follow its 1,024th sample, normally the first samples of the next block. The
+equalizer waits for these samples as long as the next block can still be
+accepted within ``WINDOW_END`` cycles (see `Block acceptance`_), and feeds
+zero samples in place of the missing ones only once it cannot.
 
-A sample whose sequence would start while the previous sequence (of a real or
-a zero sample) is still running waits in the holding register and starts
-eight cycles after the previous one started. At an edge where a zero sample
-and a real sample would start together, the real sample starts and the zero
-sample is not fed. Because samples are at least eight cycles apart, this delay
-is at most seven cycles and the holding register never needs a second entry.
+Let t be the edge at which a block's 1,024th sample is sampled and f the
+number of samples accepted after it. The next block can end within
+``WINDOW_END`` cycles only if sample f + 1 is sampled by edge t + 8 (f + 1) +
+``FLUSH_SLACK`` (136), because each later sample of that block starts its
+sequence at least eight cycles after the one before and waits at most eight.
+If at an edge e fewer than ``CURSOR`` samples have followed and e > t + 8 (f +
+1) + 136, the flush starts at e. From then on a zero sample starts a sequence
+at every edge at which the equalizer is free, no accepted sample waits and
+none is sampled, until ``CURSOR`` samples, real or zero, have started after the
+1,024th. A sample accepted during the flush starts ahead of the zero samples
+and counts among the ``CURSOR``. Zero samples stay in the delay line, and their
+own outputs belong to no block. The flush follows the 1,024th sample of every
+block, whether the block is later accepted or discarded, and its zero samples
+count in the block's energy like any other input of its last soft symbols.
 
-The soft symbol of position 1,023 - i (i < ``CURSOR``) is written at most
-16 (``CURSOR`` - i) + 24 cycles after the block's last sample. Pass I1 reads
-these positions in the last windows of their streams, at least 60 cycles
-after its start.
+Zero samples therefore never fall between two samples of a block that is
+accepted within ``WINDOW_END`` cycles of the previous one. A block accepted
+after ``RESUME_INTERVAL`` cycles or more may find them between its first
+samples if it paused that long, as it would after a gap in reception.
+
+The sample that follows as number j (j up to ``CURSOR``) starts its sequence by edge
+t + 8 j + 144. A real sample sampled by its limit waits at most eight cycles,
+and a flush that starts at t + 8 j + 137 starts its next sequence within seven
+cycles. The equalizer writes a soft symbol 16 cycles after the start of the
+sequence that completes it, so the soft symbol of position 1,023 - i (i <
+``CURSOR``) is written at most 8 (``CURSOR`` - i) + 160 cycles after t, 240 at
+most. Pass I1 reads these positions in the last windows of their streams, at
+least 60 cycles after its start, and D + 60 = 252.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -222,9 +257,13 @@ In a training block, position p carries level ``t[p] = 2 (4 b0 + 2 b1 + b2) -
 7`` where b0, b1, b2 are the next three output bits of an 11-bit Fibonacci
 LFSR (``x^11 + x^9 + 1``; output bit ``s[10]``, new bit ``s[10] xor s[8]``
 shifted in at bit 0), loaded with all ones at position 0. The first levels are
-7, 7, 7, 5, -7, -7. A training block is otherwise an ordinary block: it is
+7, 7, 7, 5, -7, -7. Training occupies whole blocks. In a training block every
+position carries ``t[p]``, and in a data block none does, so the outer code
+always covers all 1,024 positions of a data block and no training symbol
+enters its decoding. A training block is otherwise an ordinary block: it is
 scheduled, decoded and delivered with the ``training`` flag in its status, so
-that the schedule and the latency never depend on the block type.
+that the schedule and the latency never depend on the block type. Its bytes
+carry no data, and the receiver drops them by that flag.
 
 Block energy
 ~~~~~~~~~~~~
@@ -441,7 +480,7 @@ once, the write always later than the read by the SISO's pipeline, so no
 address is read and written in the same cycle. Only one SISO uses a page set
 at a time. Pass I1 does not read the pages, so no page word is read before it
 is written. The inner SISO reads a symbol word only after the equalizer has
-written it (see Flush: the tail of a block is written at most 184 cycles after
+written it (see Flush: the tail of a block is written at most 240 cycles after
 its last sample, and pass I1 reaches it at least D + 60 cycles after it).
 
 An SRAM read port latches its address on a rising edge and gives data after
@@ -460,23 +499,34 @@ at which its last sample was sampled. Slot lengths are 1,638, 1,638, 1,638,
 I1 to I5 and odd slots outer passes O1 to O5. A pass starts at the start of
 its slot and must finish within ``PASS_LIMIT`` cycles.
 
-Consecutive accepted blocks end 8,192 to 8,320 cycles apart, so block q+1's
-slot 0 starts 0 to 128 cycles after block q's slot 5. Its inner passes then
-fall in block q's outer slots and the other way round, and the idle 138 cycles
-at the end of every slot absorb the shift.
+Consecutive accepted blocks normally end 8,184 to 8,320 cycles apart (8,184
+being the least that the sample rules allow), so block q+1's slot 0 starts
+from 8 cycles before to 128 cycles after block q's slot 5. Its inner passes
+then fall in block q's outer slots and the other way round, and the idle 138
+cycles at the end of every slot absorb the shift. A block that ends
+``RESUME_INTERVAL`` cycles or more after the previous accepted one starts its
+slot 0 no earlier than that block's slot 9, so it finds each SISO free before
+its own first pass there.
 
 Block acceptance
 ~~~~~~~~~~~~~~~~
 
-A block is offered when its 1,024th sample arrives with no spacing error. It
-is accepted when it ends 8,192 to 8,320 cycles after the last sample of the
-previous accepted block, or when no block is in flight. A block is in flight
-from its acceptance to the end of its slot 9: a block whose last sample was
-sampled at edge t is in flight at edges t to t + 16,511, and a block offered
-at edge t + 16,512 finds it gone. Every other offered block is
-discarded, and blocks in flight are never dropped. Because D is 128, a
-block discarded for being late never causes the next on-time block to be
-discarded too.
+A block is offered when its 1,024th sample arrives with no spacing error. Let u
+be the number of cycles from the edge at which the previous accepted block's
+last sample was sampled to the edge of its own. The block is accepted when u
+is at most ``WINDOW_END`` (8,320), when u is at least ``RESUME_INTERVAL``
+(14,745), or when no block has been accepted since reset. Every other offered
+block is discarded as late. By the sample rules u is never below 8,184, so the window needs no
+lower limit.
+
+The second limit serves the block after a discarded one. After one block
+discarded for a spacing error, an early sync or its timing, the next block
+that is on time with respect to it is accepted. It ends at least 16,368
+cycles after the last accepted block if the discarded block was complete, and
+at least 14,745 if an early ``in_sync`` cut the discarded block after about
+820 samples or more. A block is in flight from its acceptance to the end of
+its slot 9, at edges t to t + 16,575 for a block whose last sample was
+sampled at edge t. Blocks in flight are never dropped.
 
 Discards (early sync, spacing error, late) are counted and reported in the
 status packet of the next accepted block.
@@ -489,12 +539,14 @@ previous accepted block's, and a new block always fills the buffer after the
 last accepted one, so a discarded block's buffer is filled again. Accepted
 blocks take page sets A and B in turn. A block's last symbol read (pass I5)
 ends before the buffer is filled again, and its last page read (pass O5) ends
-139 cycles before the next block of the same page set starts pass I1.
+at least 123 cycles before the next block of the same page set starts pass I1
+(two block intervals of at least 8,184 cycles, against slots 0 to 8 and the
+1,500 cycles of pass O5).
 
 Output
 ~~~~~~
 
-The first data byte of a block is presented ``LATENCY`` (15,129) cycles after
+The first data byte of a block is presented ``LATENCY`` (15,193) cycles after
 the edge at which the block's last sample was sampled, at both rates, for
 every block. Data byte n follows at ``8 n`` cycles after the first (rate 1/2,
 128 bytes) or ``16 n`` (rate 1/4, 64 bytes), and status byte j at ``1,024 + 8
@@ -502,9 +554,10 @@ j``. Bits are packed first information bit to the most significant bit. The
 byte packer holds bytes in a FIFO until their time, because the last outer
 pass delivers each window's decisions in reverse order.
 
-The latency is 15,129 cycles against the requirement of at most 18,432, and
+The latency is 15,193 cycles against the requirement of at most 18,432, and
 the block interval with samples exactly eight cycles apart is 8,192 cycles
-(each nine-cycle gap adds one cycle to the interval of its block).
+(each nine-cycle gap adds one cycle to the interval of its block, and each
+seven-cycle gap takes one away).
 
 Status packet
 -------------
@@ -549,10 +602,10 @@ Pipeline offsets
 
 With t the edge at which a block's last sample is sampled at the pins, the
 ingress presents each sample to the equalizer at t + 1 and offers the block
-to the scheduler at t + 1. Slot 0 starts at t + 128, where the inner SISO's
-start flop is set, and slot 9 at t + 14,873. The equalizer writes a soft
-symbol 15 cycles after it receives the sample that completes it (up to 22
-cycles for a sample held behind a flush). Pass I1 ends 1,233 cycles after its
+to the scheduler at t + 1. Slot 0 starts at t + 192, where the inner SISO's
+start flop is set, and slot 9 at t + 14,937. The equalizer writes a soft
+symbol 15 cycles after it receives the sample that completes it, plus the
+cycles that the sample waits for the equalizer (at most eight). Pass I1 ends 1,233 cycles after its
 start, an outer pass 1,100 cycles (rate 1/2) or 1,167 cycles (rate 1/4). The
 outer SISO's counts of pass O5 must be final 1,317 cycles after its start,
 because status byte 5 leaves then.
