@@ -47,7 +47,10 @@ Samples are nominally eight cycles apart, with an occasional gap of nine
 and, while the front end's sampling instant jitters about a ``clk`` edge,
 gaps of nine and seven in turn. A sample is accepted at least seven cycles
 after the previous accepted one if that one has started in the equalizer,
-which holds whenever gaps of seven follow gaps of nine. Configuration words may use any cycle,
+which holds whenever gaps of seven follow gaps of nine. A wait left by a gap
+of seven lasts through gaps of eight, into the next block too, until a gap
+of nine, and a ninth gap of seven with no nine since the first drops its
+sample. Configuration words may use any cycle,
 including the cycles between samples. The rules for samples, blocks and
 discards are given in the specification (sections Ingress and configuration
 and Block acceptance).

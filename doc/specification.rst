@@ -227,9 +227,10 @@ number of samples accepted after it. The next block can end within
 ``FLUSH_SLACK`` (136), because each later sample of that block starts its
 sequence at least eight cycles after the one before and waits at most eight.
 If at an edge e fewer than ``CURSOR`` samples have followed and e > t + 8 (f +
-1) + 136, the flush starts at e. From then on a zero sample starts a sequence
-at every edge at which the equalizer is free, no accepted sample waits and
-none is sampled, until ``CURSOR`` samples, real or zero, have started after the
+1) + 136, with f counting the samples accepted after t and before e, the flush
+starts at e. From then on a zero sample starts a sequence at every edge at
+which the equalizer is free, no accepted sample waits and none is sampled
+and accepted, until ``CURSOR`` samples, real or zero, have started after the
 1,024th. A sample accepted during the flush starts ahead of the zero samples
 and counts among the ``CURSOR``. Zero samples stay in the delay line, and their
 own outputs belong to no block. The flush follows the 1,024th sample of every
@@ -523,8 +524,8 @@ The second limit serves the block after a discarded one. After one block
 discarded for a spacing error, an early sync or its timing, the next block
 that is on time with respect to it is accepted. It ends at least 16,368
 cycles after the last accepted block if the discarded block was complete, and
-at least 14,745 if an early ``in_sync`` cut the discarded block after about
-820 samples or more. A block is in flight from its acceptance to the end of
+at least 14,745 if an early ``in_sync`` cut the discarded block after 820
+samples or more at the nominal spacing (819 give 14,744). A block is in flight from its acceptance to the end of
 its slot 9, at edges t to t + 16,575 for a block whose last sample was
 sampled at edge t. Blocks in flight are never dropped.
 

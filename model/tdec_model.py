@@ -1,8 +1,8 @@
 import sys
 from collections import deque
 
-from params import (BLOCK_SYMBOLS, SYMBOL_CYCLES, CURSOR, FB_TAPS, SLOT_DELAY, SLOT_LENGTHS,
-                    LATENCY, ITERATIONS, ACCEPT_MIN, ACCEPT_MAX, FLUSH_IDLE,
+from params import (BLOCK_SYMBOLS, SYMBOL_CYCLES, CURSOR, FB_TAPS, SLOT_DELAY, LATENCY, ITERATIONS,
+                    MIN_GAP, MAX_WAIT, FLUSH_SLACK, WINDOW_END, RESUME_INTERVAL,
                     TAG_FF_STEP, TAG_FB_STEP, TAG_OUTER_RATE, TAG_TRAINING, TAG_ADAPT, TAG_EQ_RESTART,
                     DEFAULT_FF_STEP, DEFAULT_FB_STEP, DEFAULT_OUTER_RATE, DEFAULT_TRAINING, DEFAULT_ADAPT)
 from dfe import Equalizer
@@ -14,7 +14,8 @@ OP_RESET_LOW = 0x02
 OP_RESET_HIGH = 0x03
 OP_END = 0xFF
 
-FLIGHT_CYCLES = SLOT_DELAY + sum(SLOT_LENGTHS)
+WRITE_CYCLES = 16
+TAIL_READ = 60
 STATUS_OFFSET = 1024
 STATUS_SPACING = 8
 RELEASE_EDGES = 2
@@ -68,6 +69,7 @@ class Block:
         self.symbols = [None] * BLOCK_SYMBOLS
         self.decisions = [None] * BLOCK_SYMBOLS
         self.filled = 0
+        self.zeros = 0
         self.energy_sum = 0
         self.result = None
 
@@ -80,6 +82,8 @@ class TdecModel:
         self.log = []
         self.blocks = []
         self.finished = []
+        self.starts = []
+        self.flushes = []
         self.reset_state()
         self.in_reset = True
         self.accept_from = None
@@ -95,12 +99,12 @@ class TdecModel:
         self.restart = False
         self.receiving = None
         self.last_sample = None
-        self.followers = CURSOR
-        self.flush_next = None
+        self.sample_start = None
+        self.last_start = None
+        self.tail = None
         self.sequence = 0
         self.flags = 0
         self.discards = 0
-        self.in_flight = []
         self.previous_end = None
 
     def run(self, events, end):
@@ -160,12 +164,15 @@ class TdecModel:
 
     def sample(self, cycle, value, sync):
         # a dropped sample has no other effect, in_sync included
-        if self.last_sample is not None and cycle - self.last_sample < SYMBOL_CYCLES:
+        if self.last_sample is not None and (cycle - self.last_sample < MIN_GAP or self.sample_start > cycle):
             if self.receiving is not None:
                 self.receiving.spacing_error = True
             self.log.append((cycle, 'dropped'))
             return
+        start = cycle if self.last_start is None else max(cycle, self.last_start + SYMBOL_CYCLES)
+        assert start - cycle <= MAX_WAIT, 'sample at %d waits %d cycles' % (cycle, start - cycle)
         self.last_sample = cycle
+        self.sample_start = start
 
         if sync:
             if self.receiving is not None:
@@ -179,37 +186,65 @@ class TdecModel:
         block = self.receiving
         if block is None:
             self.flags |= FLAG_OUTSIDE
-            self.push(value, None, None)
+            self.push(value, None, None, start)
         else:
             settings = block.settings
             tag = {'position': block.count, 'training': settings['training'],
                    'adapt': settings['adapt'], 'ff_step': settings['ff_step'],
                    'fb_step': settings['fb_step'],
                    'restart': settings['restart'] and block.count == 0}
-            self.push(value, tag, (block, block.count))
+            self.push(value, tag, (block, block.count), start)
             block.count += 1
 
-        # flush after the 1,024th sample of any block, whatever its outcome
-        if self.followers < CURSOR:
-            self.followers += 1
+        # every block's 1,024th sample opens a tail, whatever the block's outcome
+        if self.tail is not None:
+            self.tail['real'] += 1
+            self.follow(start)
         if block is not None and block.count == BLOCK_SYMBOLS:
             self.receiving = None
             block.end = cycle
-            self.followers = 0
+            self.tail = {'end': cycle, 'real': 0, 'count': 0, 'flush': None}
             self.offer(cycle, block)
-        self.flush_next = cycle + FLUSH_IDLE if self.followers < CURSOR else None
+
+    def follow(self, start):
+        tail = self.tail
+        tail['count'] += 1
+        count = tail['count']
+        limit = tail['end'] + SYMBOL_CYCLES * count + FLUSH_SLACK + MAX_WAIT
+        assert start <= limit, 'follower %d of the block ending at %d starts at %d, after %d' % (
+            count, tail['end'], start, limit)
+        assert start + WRITE_CYCLES <= tail['end'] + SLOT_DELAY + TAIL_READ, (
+            'follower %d of the block ending at %d completes its soft symbol after pass I1 reads it' % (
+                count, tail['end']))
+        if count == CURSOR:
+            self.tail = None
 
     def advance(self, cycle):
-        # zero samples start strictly before the edge, a real sample at the edge wins the tie
-        while self.flush_next is not None and self.flush_next < cycle:
-            self.push(0, None, None)
-            self.followers += 1
-            if self.followers < CURSOR:
-                self.flush_next += SYMBOL_CYCLES
-            else:
-                self.flush_next = None
+        # the flush starts at the first edge past the limit of the next follower
+        tail = self.tail
+        if tail is not None and tail['flush'] is None:
+            limit = tail['end'] + SYMBOL_CYCLES * (tail['real'] + 1) + FLUSH_SLACK
+            if limit + 1 <= cycle:
+                tail['flush'] = limit + 1
+                self.flushes.append({'end': tail['end'], 'start': limit + 1, 'zeros': 0})
+                self.log.append((limit + 1, 'flush', tail['end'], tail['real']))
 
-    def push(self, value, tag, owner):
+        # zero samples start strictly before the edge, so a sample accepted at the edge goes first
+        while self.tail is not None and self.tail['flush'] is not None:
+            edge = max(self.tail['flush'], self.last_start + SYMBOL_CYCLES)
+            if edge >= cycle:
+                break
+            self.push(0, None, 'zero', edge)
+            self.flushes[-1]['zeros'] += 1
+            if self.receiving is not None and self.receiving.count > 0:
+                self.receiving.zeros += 1
+            self.follow(edge)
+
+    def push(self, value, tag, owner, start):
+        self.starts.append((start, owner))
+        self.last_start = start
+        if owner == 'zero':
+            owner = None
         self.line.append(owner)
         output = self.equalizer.push(value, tag)
         if len(self.line) <= CURSOR:
@@ -241,13 +276,16 @@ class TdecModel:
         if block.spacing_error:
             self.discard(cycle, block, FLAG_SPACING)
             return
-        # a block leaves flight at the first edge after its slot 9
-        self.in_flight = [end for end in self.in_flight if cycle < end + FLIGHT_CYCLES]
-        on_time = (self.previous_end is not None
-                   and ACCEPT_MIN <= cycle - self.previous_end <= ACCEPT_MAX)
-        if self.in_flight and not on_time:
-            self.discard(cycle, block, FLAG_TIMING)
-            return
+        if self.previous_end is not None:
+            interval = cycle - self.previous_end
+            assert interval >= BLOCK_SYMBOLS * SYMBOL_CYCLES - MAX_WAIT, (
+                'block ending at %d only %d cycles after the previous one' % (cycle, interval))
+            if WINDOW_END < interval < RESUME_INTERVAL:
+                self.discard(cycle, block, FLAG_TIMING)
+                return
+            assert interval >= RESUME_INTERVAL or block.zeros == 0, (
+                'zero samples inside the block ending at %d, %d cycles after the previous one' % (
+                    cycle, interval))
 
         block.accepted = True
         block.sequence = self.sequence
@@ -255,7 +293,6 @@ class TdecModel:
         self.sequence = (self.sequence + 1) & 0xFF
         self.flags = 0
         self.discards = 0
-        self.in_flight.append(cycle)
         self.previous_end = cycle
         self.log.append((cycle, 'accepted', block.start, block.sequence))
         if block.filled == BLOCK_SYMBOLS:
