@@ -576,7 +576,9 @@ driving side.
 Boundary                      Contents
 ============================  =====================================================
 ingress to equalizer          accepted sample, its block tag (in block, position,
-                              buffer, training) and the block's settings
+                              buffer, training), the block's settings and the
+                              flush request
+equalizer to ingress          a held sample that starts after the next pin edge
 ingress to scheduler          block end with its outcome (offered or discarded,
                               reason), configuration for the block
 equalizer to symbol buffers   write enable, buffer, address, 6-bit soft symbol

@@ -43,6 +43,8 @@ module tdec (
   logic [3:0] sample_ff_step;
   logic [3:0] sample_fb_step;
   logic       sample_restart;
+  logic       flush;
+  logic       hold_waiting;
   logic       block_end;
   logic       block_offered;
   logic       block_early;
@@ -60,6 +62,7 @@ module tdec (
     .in_sync         (in_sync),
     .in_cfg          (in_cfg),
     .next_buffer     (next_buffer),
+    .hold_waiting    (hold_waiting),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
     .sample_in_block (sample_in_block),
@@ -70,6 +73,7 @@ module tdec (
     .sample_ff_step  (sample_ff_step),
     .sample_fb_step  (sample_fb_step),
     .sample_restart  (sample_restart),
+    .flush           (flush),
     .block_end       (block_end),
     .block_offered   (block_offered),
     .block_early     (block_early),
@@ -104,6 +108,8 @@ module tdec (
     .sample_ff_step  (sample_ff_step),
     .sample_fb_step  (sample_fb_step),
     .sample_restart  (sample_restart),
+    .flush           (flush),
+    .hold_waiting    (hold_waiting),
     .symbol_write    (symbol_write),
     .symbol_buffer   (symbol_buffer),
     .symbol_address  (symbol_address),

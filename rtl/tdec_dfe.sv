@@ -14,6 +14,8 @@ module tdec_dfe #(
   input  logic [3:0]  sample_ff_step,
   input  logic [3:0]  sample_fb_step,
   input  logic        sample_restart,
+  input  logic        flush,
+  output logic        hold_waiting,
   output logic        symbol_write,
   output logic [1:0]  symbol_buffer,
   output logic [9:0]  symbol_address,
@@ -24,7 +26,6 @@ module tdec_dfe #(
 );
 
   localparam int CURSOR = 10;
-  localparam logic [4:0] FLUSH_GAP = 5'd16;
   localparam logic [6:0] FILL_LIMIT = 7'(FB_TAPS + 2);
 
   typedef struct packed {
@@ -48,9 +49,10 @@ module tdec_dfe #(
   logic active_next;
   logic [2:0] phase_next;
   logic [7:0] fetch_select;
-  logic [4:0] gap;
   logic [3:0] follow;
   logic hold_valid;
+  logic hold_load;
+  logic hold_next;
   logic [9:0] hold_data;
   tag_t hold_tag;
   tag_t input_tag;
@@ -90,7 +92,7 @@ module tdec_dfe #(
 
   // sequence start
   assign free = !active || phase == 3'd7;
-  assign zero_start = gap == FLUSH_GAP && follow != 4'(CURSOR) && !sample_valid;
+  assign zero_start = flush && follow != 4'(CURSOR) && !sample_valid;
   assign shift = free && (hold_valid || sample_valid || zero_start);
 
   always_comb begin
@@ -145,37 +147,38 @@ module tdec_dfe #(
     end
   end
 
-  // holding register, at most seven cycles
+  // holding register, at most eight cycles
+  // a sample that arrives in the clock that releases the held one takes its place
+  assign hold_load = sample_valid && (hold_valid || !free);
+  assign hold_next = hold_load || (hold_valid && !shift);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-    end else if (sample_valid && !free) begin
-      hold_valid <= 1'b1;
-    end else if (shift) begin
-      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sample_valid && !free) begin
+    if (hold_load) begin
       hold_data <= sample_data;
       hold_tag <= input_tag;
     end
   end
 
-  // flush with zero samples 16 clocks after the last sample, then every 8
+  // set while a held sample starts neither in this clock nor in the next one
+  // the ingress reads it one clock before its sample reaches this unit, so it refuses a sample
+  // exactly when the previous one starts after the new one's pin edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap <= FLUSH_GAP;
-    end else if (sample_valid) begin
-      gap <= 5'd1;
-    end else if (zero_start) begin
-      gap <= 5'd9;
-    end else if (gap != FLUSH_GAP) begin
-      gap <= gap + 5'd1;
+      hold_waiting <= 1'b0;
+    end else begin
+      hold_waiting <= hold_next && active_next && phase_next < 3'd6;
     end
   end
 
+  // sequences since a block's 1,024th sample, the flush ends at CURSOR
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       follow <= 4'(CURSOR);

@@ -8,6 +8,7 @@ module tdec_ingress (
   input  logic       in_cfg,
 
   input  logic [1:0] next_buffer,
+  input  logic       hold_waiting,
 
   output logic       sample_valid,
   output logic [9:0] sample_data,
@@ -19,6 +20,7 @@ module tdec_ingress (
   output logic [3:0] sample_ff_step,
   output logic [3:0] sample_fb_step,
   output logic       sample_restart,
+  output logic       flush,
 
   output logic       block_end,
   output logic       block_offered,
@@ -31,6 +33,8 @@ module tdec_ingress (
 
   localparam logic [3:0] DEFAULT_FF_STEP = 4'd9;
   localparam logic [3:0] DEFAULT_FB_STEP = 4'd5;
+  localparam logic [3:0] CURSOR = 4'd10;
+  localparam logic [7:0] FLUSH_LOAD = 8'd144;
 
   // pin flops
   logic [9:0] data_q;
@@ -63,10 +67,10 @@ module tdec_ingress (
   assign sample_word = valid_q & ~cfg_q;
   assign config_word = valid_q & cfg_q;
   assign tag = data_q[9:7];
-  assign accepted = sample_word & spaced;
-  assign dropped = sample_word & ~spaced;
+  assign accepted = sample_word & spaced & ~hold_waiting;
+  assign dropped = sample_word & ~accepted;
 
-  // spacing check, spaced is set eight cycles after an accepted sample
+  // spacing check, spaced is set seven cycles after an accepted sample
   logic [2:0] gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,7 +82,7 @@ module tdec_ingress (
       spaced <= 1'b0;
     end else if (!spaced) begin
       gap <= gap + 3'd1;
-      spaced <= (gap == 3'd6);
+      spaced <= (gap == 3'd5);
     end
   end
 
@@ -205,6 +209,38 @@ module tdec_ingress (
     sample_adapt <= block_sample & (sync_q ? pending_adapt : current_adapt);
     sample_ff_step <= sync_q ? pending_ff_step : current_ff_step;
     sample_fb_step <= sync_q ? pending_fb_step : current_fb_step;
+  end
+
+  // flush deadline after a block's 1,024th sample
+  // in the clock that decodes pin edge e, flush_timer holds t + 8 (f + 1) + 137 - e, with f the samples accepted before e,
+  // so the flush starts at the first edge past the deadline at which it reads zero
+  logic [7:0] flush_timer;
+  logic [3:0] followers;
+  logic       flush_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_timer <= 8'd0;
+      followers <= 4'd0;
+      flush_pending <= 1'b0;
+      flush <= 1'b0;
+    end else if (last_sample) begin
+      flush_timer <= FLUSH_LOAD;
+      followers <= 4'd0;
+      flush_pending <= 1'b1;
+      flush <= 1'b0;
+    end else if (flush_pending) begin
+      if (flush_timer == 8'd0) begin
+        flush_pending <= 1'b0;
+        flush <= 1'b1;
+      end else if (accepted) begin
+        flush_timer <= flush_timer + 8'd7;
+        followers <= followers + 4'd1;
+        flush_pending <= followers != CURSOR - 4'd1;
+      end else begin
+        flush_timer <= flush_timer - 8'd1;
+      end
+    end
   end
 
   // block end report, an early sync ends the block before it

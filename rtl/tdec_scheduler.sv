@@ -37,32 +37,31 @@ module tdec_scheduler (
 );
 
   // block end is seen one edge after the pin edge t of the last sample, and
-  // elapsed holds (edge - t) for the last accepted block
-  localparam logic [14:0] WINDOW_FIRST = 15'd8193;
-  localparam logic [14:0] WINDOW_LAST = 15'd8321;
-  localparam logic [14:0] FLIGHT_END = 15'd16513;
-  localparam logic [10:0] DELAY_LOAD = 11'd125;
+  // elapsed holds (edge - t) for the last accepted block, saturating at RESUME_ELAPSED
+  localparam logic [14:0] WINDOW_ELAPSED = 15'd8321;
+  localparam logic [14:0] RESUME_ELAPSED = 15'd14746;
+  localparam logic [10:0] DELAY_LOAD = 11'd189;
   localparam logic [10:0] SHORT_LOAD = 11'd1637;
   localparam logic [10:0] LONG_LOAD = 11'd1638;
 
-  // block acceptance
+  // block acceptance, reset starts as if the last block had ended long ago
   logic [14:0] elapsed;
   logic        in_window;
-  logic        idle;
+  logic        resumed;
   logic        accept;
   logic        late;
 
-  assign in_window = (elapsed >= WINDOW_FIRST) && (elapsed <= WINDOW_LAST);
-  assign idle = (elapsed >= FLIGHT_END);
-  assign accept = block_end & block_offered & (in_window | idle);
-  assign late = block_end & block_offered & ~(in_window | idle);
+  assign in_window = (elapsed <= WINDOW_ELAPSED);
+  assign resumed = (elapsed == RESUME_ELAPSED);
+  assign accept = block_end & block_offered & (in_window | resumed);
+  assign late = block_end & block_offered & ~(in_window | resumed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      elapsed <= FLIGHT_END;
+      elapsed <= RESUME_ELAPSED;
     end else if (accept) begin
       elapsed <= 15'd2;
-    end else if (!idle) begin
+    end else if (!resumed) begin
       elapsed <= elapsed + 15'd1;
     end
   end

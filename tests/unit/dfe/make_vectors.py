@@ -6,12 +6,16 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from params import BLOCK_SYMBOLS, CURSOR, FLUSH_IDLE, SYMBOL_CYCLES  # noqa: E402
+from params import BLOCK_SYMBOLS, CURSOR, SYMBOL_CYCLES  # noqa: E402
 from codes import training_levels  # noqa: E402
 from dfe import Equalizer, FB_STEP, FF_STEP, SELF_CHECK_CHANNEL, block_energy, channel_samples  # noqa: E402
 
 # cycles from a sequence start to its symbol_write
 WRITE_LATENCY = 15
+
+# the bench asks for a flush this many cycles after the latest sample
+FLUSH_IDLE = 16
+MIN_GAP = 7
 
 
 class Stimulus:
@@ -29,12 +33,13 @@ class Stimulus:
         self.levels.append(level)
 
     def block(self, buffer, training=False, adapt=True, restart=False, length=BLOCK_SYMBOLS,
-              ff_step=FF_STEP, fb_step=FB_STEP, first_gap=SYMBOL_CYCLES):
+              ff_step=FF_STEP, fb_step=FB_STEP, first_gap=SYMBOL_CYCLES, second_gap=None):
         training_sequence = training_levels()
         for position in range(length):
             if position:
                 # a nine-cycle gap now and then, as from the slower symbol clock
-                self.gap(9 if self.random.random() < 0.01 else SYMBOL_CYCLES)
+                spacing = 9 if self.random.random() < 0.01 else SYMBOL_CYCLES
+                self.gap(second_gap if position == 1 and second_gap else spacing)
             else:
                 self.gap(first_gap)
             level = training_sequence[position] if training else self.random.choice(range(-7, 8, 2))
@@ -67,8 +72,10 @@ def scenario(generator):
     stimulus.block(1, training=True, restart=True, first_gap=FLUSH_IDLE + 2 * SYMBOL_CYCLES + 3)
     # sample at the clock of the first zero sample, which is not fed
     stimulus.block(2, adapt=False, first_gap=FLUSH_IDLE)
-    # a block cut short, then a restart right behind it with other step shifts
-    stimulus.block(0, length=300)
+    # a block cut short, whose first sample waits seven cycles behind a zero sample and whose
+    # second comes seven cycles later, as the first is released, and waits eight
+    stimulus.block(0, length=300, first_gap=FLUSH_IDLE + 1, second_gap=MIN_GAP)
+    # then a restart right behind it with other step shifts
     stimulus.block(0, ff_step=10, fb_step=6, restart=True)
     stimulus.outside(4)
     stimulus.gap(300)
@@ -87,8 +94,10 @@ def start_scenario(generator):
 
 
 def sequences(samples, values):
-    """Start cycle, value and tag of every sample into the equalizer, zero samples included."""
+    """Start cycle, value and tag of every sample into the equalizer, zero samples included,
+    and the start cycle of each real sample."""
     starts = []
+    real_starts = []
     follow = CURSOR
     last_start = None
     for index, ((cycle, tag), value) in enumerate(zip(samples, values)):
@@ -102,6 +111,7 @@ def sequences(samples, values):
                 zero += SYMBOL_CYCLES
         start = cycle if last_start is None else max(cycle, last_start + SYMBOL_CYCLES)
         starts.append((start, value, tag))
+        real_starts.append(start)
         last_start = start
         if tag is not None and tag["position"] == BLOCK_SYMBOLS - 1:
             follow = 0
@@ -112,7 +122,7 @@ def sequences(samples, values):
         starts.append((zero, 0, None))
         follow += 1
         zero += SYMBOL_CYCLES
-    return starts
+    return starts, real_starts
 
 
 def main():
@@ -127,7 +137,7 @@ def main():
     generator = random.Random(arguments.seed)
     stimulus = start_scenario(generator) if arguments.start else scenario(generator)
     values = channel_samples(stimulus.levels, SELF_CHECK_CHANNEL, 24.0, arguments.seed + 1)
-    starts = sequences(stimulus.samples, values)
+    starts, real_starts = sequences(stimulus.samples, values)
 
     equalizer = Equalizer(arguments.fb_taps)
     writes = []
@@ -164,6 +174,11 @@ def main():
     with open(os.path.join(arguments.out, "energies.txt"), "w") as handle:
         for energy in energies:
             handle.write("%d %d %d\n" % energy)
+    # hold_waiting is high from the clock after a sample arrives to two clocks before it starts
+    with open(os.path.join(arguments.out, "waiting.txt"), "w") as handle:
+        for (cycle, _), start in zip(stimulus.samples, real_starts):
+            if start - cycle >= 3:
+                handle.write("%d %d\n" % (cycle + 1, start - 2))
     real = {cycle for cycle, _ in stimulus.samples}
     zeros = len(starts) - len(stimulus.samples)
     held = sum(1 for start, _, _ in starts if start not in real) - zeros

@@ -7,6 +7,7 @@ module tb_dfe;
   localparam int MAX_SAMPLES = 16384;
   localparam int MAX_WRITES = 16384;
   localparam int MAX_ENERGIES = 64;
+  localparam int FLUSH_IDLE = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -20,6 +21,8 @@ module tb_dfe;
   logic [3:0] sample_ff_step = '0;
   logic [3:0] sample_fb_step = '0;
   logic sample_restart = 1'b0;
+  logic flush = 1'b0;
+  logic hold_waiting;
   logic symbol_write;
   logic [1:0] symbol_buffer;
   logic [9:0] symbol_address;
@@ -32,6 +35,10 @@ module tb_dfe;
   int sample_word [MAX_SAMPLES][10];
   int write_word [MAX_WRITES][4];
   int energy_word [MAX_ENERGIES][3];
+  bit waiting_cycle [int];
+  int waiting_first;
+  int waiting_last;
+  int last_sample_cycle;
   int samples;
   int writes;
   int energies;
@@ -63,6 +70,8 @@ module tb_dfe;
     .sample_ff_step  (sample_ff_step),
     .sample_fb_step  (sample_fb_step),
     .sample_restart  (sample_restart),
+    .flush           (flush),
+    .hold_waiting    (hold_waiting),
     .symbol_write    (symbol_write),
     .symbol_buffer   (symbol_buffer),
     .symbol_address  (symbol_address),
@@ -144,6 +153,23 @@ module tb_dfe;
       end
     end
     $fclose(file);
+    file = $fopen({vectors, "/waiting.txt"}, "r");
+    if (file == 0) begin
+      $display("UNIT FAIL cannot open %s/waiting.txt", vectors);
+      $fatal(1);
+    end
+    while (!$feof(file)) begin
+      fields = $fscanf(file, "%d %d\n", waiting_first, waiting_last);
+      if (fields == 2) begin
+        for (int c = waiting_first; c <= waiting_last; c++) begin
+          waiting_cycle[c] = 1'b1;
+        end
+      end else if (fields > 0) begin
+        $display("UNIT FAIL unparsed line in waiting.txt");
+        $fatal(1);
+      end
+    end
+    $fclose(file);
     if (samples == 0 || writes == 0 || energies == 0) begin
       $display("UNIT FAIL empty vectors: %0d samples, %0d writes, %0d energies", samples, writes, energies);
       $fatal(1);
@@ -154,6 +180,7 @@ module tb_dfe;
   // cycle n runs from rising edge n to n + 1, inputs and outputs are handled in its middle
   initial begin
     cycle = -4;
+    last_sample_cycle = -1000;
     failures = 0;
     next_sample = 0;
     next_write = 0;
@@ -200,8 +227,12 @@ module tb_dfe;
           next_energy++;
         end
       end
+      if (hold_waiting != waiting_cycle.exists(cycle)) begin
+        fail($sformatf("hold_waiting %b, expected %0d", hold_waiting, waiting_cycle.exists(cycle)));
+      end
       sample_valid = 1'b0;
       if (next_sample < samples && sample_cycle[next_sample] == cycle) begin
+        last_sample_cycle = cycle;
         sample_valid = 1'b1;
         sample_data = 10'(sample_word[next_sample][0]);
         sample_in_block = sample_word[next_sample][1] != 0;
@@ -214,6 +245,8 @@ module tb_dfe;
         sample_restart = sample_word[next_sample][8] != 0;
         next_sample++;
       end
+      // zero samples from FLUSH_IDLE cycles after the latest sample on
+      flush = cycle >= last_sample_cycle + FLUSH_IDLE;
       if (cycle == last_cycle) begin
         if (next_write != writes) begin
           fail($sformatf("%0d of %0d writes seen", next_write, writes));

@@ -3,6 +3,7 @@
 set -u
 
 build=${BUILD:-build/top/unit}
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 total_passed=0
 total_failed=0
 
@@ -38,7 +39,10 @@ run_bench() {
 }
 
 mkdir -p "$build"
-run_bench ingress rtl/tdec_ingress.sv
+# the ingress bench runs the equalizer behind it, whose clock gate needs the kit's cell model
+run_bench ingress -DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+  rtl/tdec_clock_gate.sv rtl/tdec_dfe_feedforward.sv rtl/tdec_dfe_feedback.sv rtl/tdec_dfe_slicer.sv \
+  rtl/tdec_dfe.sv rtl/tdec_ingress.sv
 run_bench scheduler rtl/tdec_scheduler.sv
 run_bench byte_packer rtl/tdec_byte_packer.sv
 

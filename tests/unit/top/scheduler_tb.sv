@@ -2,8 +2,9 @@
 
 module scheduler_tb;
 
-  localparam int SLOT_DELAY = 128;
-  localparam int LAST_PASS_OFFSET = 14873;
+  localparam int SLOT_DELAY = 192;
+  localparam int WINDOW_END = 8320;
+  localparam int RESUME_INTERVAL = 14745;
   localparam int SLOT_LENGTHS [10] = '{1638, 1638, 1638, 1639, 1639, 1638, 1638, 1638, 1639, 1639};
 
   logic        clk = 1'b0;
@@ -222,7 +223,7 @@ module scheduler_tb;
     rst_n = 1'b1;
     @(negedge clk);
 
-    // window edges: 8191 late, 8192 accepted, 8321 late, 16511 late, 16512 idle and accepted
+    // first block after reset, then the window and resume limits: 8321 and 14744 late, 14745 accepted
     packet = '{0, 0, 1, 0, 0, 0, 0, 1, 0, 16'h1111};
     expect_block(1000, 0, 0, 0, packet);
     pulse_outside(900);
@@ -230,29 +231,51 @@ module scheduler_tb;
     check(next_buffer == 2'd1, "buffer after the first acceptance");
     send_energy(1190, 0, 16'h1111);
     send_energy(1200, 2, 16'h2222);
-    end_block(1000 + 8191, 1, 0, 0, 1, 0);
-    packet = '{1, 1, 0, 1, 0, 0, 1, 0, 1, 16'h3333};
-    expect_block(1000 + 8192, 1, 1, 1, packet);
-    end_block(1000 + 8192, 1, 0, 0, 1, 0);
-    send_energy(1000 + 8192 + 150, 1, 16'h3333);
-    end_block(9192 + 8321, 1, 0, 0, 0, 0);
-    end_block(9192 + 16511, 1, 0, 0, 0, 0);
-    packet = '{2, 0, 0, 1, 0, 0, 1, 0, 2, 16'h4444};
-    expect_block(9192 + 16512, 2, 0, 0, packet);
-    end_block(9192 + 16512, 1, 0, 0, 0, 0);
-    send_energy(9192 + 16512 + 100, 2, 16'h4444);
-    wait_until(9192 + 16512 + 16600);
+    end_block(1000 + WINDOW_END + 1, 1, 0, 0, 1, 0);
+    end_block(1000 + RESUME_INTERVAL - 1, 1, 0, 0, 1, 0);
+    packet = '{1, 1, 0, 1, 0, 0, 1, 0, 2, 16'h3333};
+    expect_block(1000 + RESUME_INTERVAL, 1, 1, 1, packet);
+    end_block(1000 + RESUME_INTERVAL, 1, 0, 0, 1, 0);
+    send_energy(1000 + RESUME_INTERVAL + 240, 1, 16'h3333);
+
+    // window end exactly, then the shortest interval, whose slot 0 starts 8 cycles before slot 5
+    begin
+      int second_end;
+      int third_end;
+      int fourth_end;
+      second_end = 1000 + RESUME_INTERVAL;
+      third_end = second_end + WINDOW_END;
+      packet = '{2, 0, 0, 0, 0, 0, 0, 0, 0, 16'h4444};
+      expect_block(third_end, 2, 0, 0, packet);
+      end_block(third_end, 1, 0, 0, 0, 0);
+      send_energy(third_end + 240, 2, 16'h4444);
+      fourth_end = third_end + 8184;
+      packet = '{3, 1, 1, 0, 0, 0, 0, 0, 0, 16'h5555};
+      expect_block(fourth_end, 0, 1, 1, packet);
+      end_block(fourth_end, 1, 0, 0, 1, 1);
+      send_energy(fourth_end + 240, 0, 16'h5555);
+      check(next_buffer == 2'd1, "buffer after four acceptances");
+
+      // after the resume limit the counter has saturated, so any later block is accepted
+      packet = '{4, 0, 0, 1, 0, 0, 1, 0, 1, 16'h6666};
+      end_block(fourth_end + WINDOW_END + 1, 1, 0, 0, 0, 0);
+      expect_block(fourth_end + 40000, 1, 0, 0, packet);
+      end_block(fourth_end + 40000, 1, 0, 0, 0, 0);
+      send_energy(fourth_end + 40000 + 240, 1, 16'h6666);
+      wait_until(fourth_end + 40000 + 16600);
+    end
     restart();
 
-    // a third block while the first is in its last slot, on time at 8320, ingress discards
+    // first block 10000 cycles after reset, a third block while the first is in its last slot,
+    // on time at 8320, ingress discards
     packet = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 16'h0001};
-    expect_block(edge_count + 20, 0, 0, 0, packet);
+    expect_block(edge_count + 10000, 0, 0, 0, packet);
     begin
       int first_end;
       int second_end;
       int third_end;
       int fourth_end;
-      first_end = edge_count + 20;
+      first_end = edge_count + 10000;
       end_block(first_end, 1, 0, 0, 0, 0);
       send_energy(first_end + 100, 0, 16'h0001);
       end_block(first_end + 3000, 0, 1, 1, 0, 0);
@@ -301,7 +324,7 @@ module scheduler_tb;
   end
 
   initial begin
-    #2000000;
+    #4000000;
     $display("scheduler: watchdog expired");
     $display("scheduler: %0d passed, %0d failed", passed, failed + 1);
     $finish;
