@@ -250,7 +250,7 @@ signoff-run: views
 	@tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff: all views
-	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report)
+	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check)
 
 # CI, without the layout past placement
 ci-signoff:
@@ -269,3 +269,8 @@ runs/placement.png: $(BUILD)/place.png
 	convert $< -resize $(RUN_PICTURE_WIDTH)x -colors 256 PNG8:$@
 
 run-pictures: runs/layout.png runs/placement.png
+
+# symbol buffer order on every case, with the checker bound into the RTL
+.PHONY: order-check
+order-check:
+	$(MAKE) --no-print-directory -f tools/verify.mk order-check VERIFY_BUILD=$(BUILD)/verify

@@ -58,7 +58,9 @@
       "+test=late",
       "+test=earlysync",
       "+test=pause",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=jitter",
+      "+test=tailgap"
     ],
     "timescale": "1ns/1ps"
   },
@@ -77,7 +79,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 15129
+    "claimed": 15193
   },
   "lineage": {
     "kind": "own",
