@@ -41,8 +41,8 @@ column names the test or run in this repository that covers the finding.
      - high
      - Each block's slots count from its own last sample. A complete block is
        accepted 8,192 to 8,320 cycles after the previous accepted block or
-       when no block is in flight. The equalizer starts its sequence on each
-       sample.
+       when no block is in flight (later widened by R10 and R12). The
+       equalizer starts its sequence on each sample.
      - Testbench run ``late``: nine-cycle gaps, blocks 1 and 128 cycles late
        at the fixed latency, and a block 129 cycles late that is discarded and
        flagged.
@@ -61,7 +61,8 @@ column names the test or run in this repository that covers the finding.
        block's symbols.
      - medium
      - D covers the equalizer's cursor delay, and the equalizer flushes zero
-       samples when no sample follows within 16 cycles.
+       samples when no sample follows within 16 cycles (replaced by the rule
+       of R11).
      - Testbench run ``pause``: a long pause after a block, and slow samples
        after a block's end, checked against the model.
    * - R6
@@ -104,3 +105,67 @@ more than one read and one write per macro and cycle), the SRAM read budget
 (data valid about 6.4 ns after the edge), the address and write-data wires,
 the port budgets, the latency estimate, static IR drop with feeds at the west
 and east strap ends, the shift mode and the pin counts of the edges.
+
+A second reading of the plan and the requirements, made after the RTL
+freeze, gave the four cases below. Each held for the plan. The specification
+settles them, and the design was changed where it failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - The plan maps all 1,024 symbols of a block to the outer code but does
+       not say where the training sequences lie. Training symbols inside a
+       data block would reach the outer trellis as code bits, and training
+       between blocks would make the next block late.
+     - medium
+     - Training occupies whole blocks (specification, section Training
+       sequence). A data block has no training position, and a training
+       block is decoded on the same schedule and flagged in its status.
+       The design already worked this way, and nothing changed.
+     - Testbench run ``training``, whose data blocks, the first one right
+       after a training block, decode with no bit error in the model and
+       bit-exact in the design.
+   * - R10
+     - Timing-recovery jitter while the sampling instant drifts across a
+       clock edge gives gaps of 9, 7, 9, 7 cycles. A seven-cycle gap dropped
+       a sample, so about one good block in five was discarded in normal
+       reception.
+     - high
+     - A sample seven cycles after the previous one is accepted while that
+       one has started in the equalizer, and waits at most eight cycles in
+       the holding register. Blocks may end from 8,184 cycles after the
+       previous one, and D covers the wait.
+     - Testbench run ``jitter``, from a timing-recovery model with drift and
+       jitter. On the design before the change its blocks were discarded.
+   * - R11
+     - With the flush started 16 cycles after the latest sample, a pause of
+       20 cycles right after a block's last sample put zero samples between
+       the first samples of the next block, which was still accepted.
+       Waiting for real samples instead needs a longer D than one cycle per
+       cursor tap. A single sample after the block and then none was already
+       handled, because the flush timer restarted with every sample.
+     - medium
+     - The flush starts only once a following sample misses the limit by
+       which the next block could still be on time, and D grows from 128 to
+       192 cycles (latency 15,193) to cover the later tail.
+     - Testbench run ``tailgap`` and the symbol-order check (``make
+       order-check``), which asserts that the inner SISO never reads a
+       symbol word before the equalizer has written it for the block.
+   * - R12
+     - After one discarded block, the next good block ends about 16,384
+       cycles after the last accepted one. It was neither in the window nor
+       free of blocks in flight, so it was discarded too, and every isolated
+       input error cost two blocks.
+     - medium
+     - A block is also accepted when it ends 14,745 cycles or more after the
+       previous accepted block, so its slot 0 starts no earlier than that
+       block's slot 9.
+     - Testbench runs ``tailgap`` (boundary at 14,744 and 14,745 cycles) and
+       ``jitter`` (a good block after one discarded for spacing).

@@ -242,14 +242,15 @@ accepted within ``WINDOW_END`` cycles of the previous one. A block accepted
 after ``RESUME_INTERVAL`` cycles or more may find them between its first
 samples if it paused that long, as it would after a gap in reception.
 
-The sample that follows as number j (j up to ``CURSOR``) starts its sequence by edge
-t + 8 j + 144. A real sample sampled by its limit waits at most eight cycles,
-and a flush that starts at t + 8 j + 137 starts its next sequence within seven
-cycles. The equalizer writes a soft symbol 16 cycles after the start of the
-sequence that completes it, so the soft symbol of position 1,023 - i (i <
-``CURSOR``) is written at most 8 (``CURSOR`` - i) + 160 cycles after t, 240 at
-most. Pass I1 reads these positions in the last windows of their streams, at
-least 60 cycles after its start, and D + 60 = 252.
+The sample that follows as number j (j up to ``CURSOR``) starts its sequence
+by edge t + 8 j + 137. A real sample sampled by its limit t + 8 j + 136 waits
+at most one cycle, because the one before it started by t + 8 (j - 1) + 137,
+and a flush that starts at t + 8 j + 137 starts a sequence at that edge. The
+equalizer writes a soft symbol 16 cycles after the start of the sequence that
+completes it, so the soft symbol of position 1,023 - i (i < ``CURSOR``) is
+written at most 8 (``CURSOR`` - i) + 153 cycles after t, 233 at most. Pass I1
+reads these positions in the last windows of their streams, at least 60
+cycles after its start, and D + 60 = 252.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -481,7 +482,7 @@ once, the write always later than the read by the SISO's pipeline, so no
 address is read and written in the same cycle. Only one SISO uses a page set
 at a time. Pass I1 does not read the pages, so no page word is read before it
 is written. The inner SISO reads a symbol word only after the equalizer has
-written it (see Flush: the tail of a block is written at most 240 cycles after
+written it (see Flush: the tail of a block is written at most 233 cycles after
 its last sample, and pass I1 reaches it at least D + 60 cycles after it).
 
 An SRAM read port latches its address on a rising edge and gives data after
@@ -608,10 +609,10 @@ ingress presents each sample to the equalizer at t + 1 and offers the block
 to the scheduler at t + 1. Slot 0 starts at t + 192, where the inner SISO's
 start flop is set, and slot 9 at t + 14,937. The equalizer writes a soft
 symbol 15 cycles after it receives the sample that completes it, plus the
-cycles that the sample waits for the equalizer (at most eight). Pass I1 ends 1,233 cycles after its
-start, an outer pass 1,100 cycles (rate 1/2) or 1,167 cycles (rate 1/4). The
-outer SISO's counts of pass O5 must be final 1,317 cycles after its start,
-because status byte 5 leaves then.
+cycles that the sample waits for the equalizer (at most eight). Pass I1 ends
+1,233 cycles after its start, an outer pass 1,100 cycles (rate 1/2) or 1,167
+cycles (rate 1/4). The outer SISO's counts of pass O5 must be final 1,317
+cycles after its start, because status byte 5 leaves then.
 
 Size
 ----
