@@ -47,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=rate4",

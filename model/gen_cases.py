@@ -233,6 +233,17 @@ def case_pause():
     run.block(spacing={position: 10 + position for position in range(6)})
     spacings = [16, 17, 20, 24, 25]
     run.block(spacing=dict(enumerate(spacings)))
+
+    # block 5 starts one cycle after the first zero sample of block 4's flush, with seven-cycle gaps
+    # its third sample is dropped, and a pause makes it end 15,000 cycles after block 4, so that
+    # without the drop it would be accepted past RESUME_INTERVAL
+    flush_edge = SYMBOL_CYCLES + FLUSH_SLACK + 1
+    run.block(first_spacing=flush_edge + 1, spacing={1: MIN_GAP, 2: 2 * SYMBOL_CYCLES, 512: 6671},
+              words={1: [(STRAY, 0x020, MIN_GAP)]})
+
+    # block 6 starts exactly on the flush edge of block 5, ahead of the zero sample, and none is dropped
+    run.block(first_spacing=flush_edge, spacing={1: MIN_GAP, 2: MIN_GAP})
+    run.block()
     return run
 
 
@@ -329,7 +340,7 @@ OUTCOMES = {
     'saturate': 'accepted accepted accepted accepted',
     'late': 'accepted accepted accepted timing accepted',
     'earlysync': 'early accepted early accepted accepted',
-    'pause': 'accepted accepted accepted accepted',
+    'pause': 'accepted accepted accepted accepted spacing accepted accepted',
     'spacing': 'accepted spacing accepted accepted',
     'jitter': 'accepted accepted accepted spacing accepted',
     'tailgap': 'accepted accepted accepted timing spacing accepted accepted early timing',
@@ -408,11 +419,49 @@ def check_training(run, model, outputs):
     require(kinds == {True, False}, 'training: the run needs training and data blocks')
 
 
+def sample_fates(run, model):
+    # wait of every sample by its edge, or 'dropped'
+    dropped = {entry[0] for entry in model.log if entry[1] == 'dropped'}
+    strays = [cycle for cycle, op, word in run.events if op == OP_WORD and not word & 0x800]
+    edges = sorted([cycle for cycle, sync in run.samples] + strays)
+    accepted = [edge for edge in edges if edge not in dropped]
+    starts = [start for start, owner in model.starts if owner != 'zero']
+    require(len(accepted) == len(starts) and len(edges) - len(accepted) == len(dropped),
+            'sample fates: %d accepted samples against %d sequences' % (len(accepted), len(starts)))
+    fates = {edge: start - edge for edge, start in zip(accepted, starts)}
+    fates.update({edge: 'dropped' for edge in dropped})
+    return fates
+
+
 def check_pause(run, model, outputs):
     zeros = {block.start: block.zeros for block in model.finished}
-    counts = [zeros[sent['start']] for sent in run.blocks]
-    require(counts[1] > 0 and counts[2] == 0 and counts[3] == 0,
-            'pause: zero samples inside blocks 2 to 4: %s' % counts)
+    counts = [zeros.get(sent['start']) for sent in run.blocks]
+    require(counts[1] > 0 and counts[2] == 0 and counts[3] == 0 and counts[5] == 0,
+            'pause: zero samples inside blocks 2, 3, 4 and 6: %s' % counts)
+
+    # samples sampled in the first 15 cycles of a flush, by offset from its first edge
+    results = block_outcomes(model)
+    starts = [sent['start'] for sent in run.blocks]
+    flushes = {flush['end']: flush for flush in model.flushes}
+    zero_starts = {start for start, owner in model.starts if owner == 'zero'}
+    fates = sample_fates(run, model)
+    segments = [(5, True, {1: 7, 8: 8, 15: 'dropped'}),
+                (6, False, {0: 0, 7: 1, 14: 2})]
+    for number, zero_first, expected in segments:
+        end = results[starts[number - 2]][1]
+        edge = end + SYMBOL_CYCLES + FLUSH_SLACK + 1
+        flush = flushes.get(end)
+        require(flush is not None and flush['start'] == edge, 'pause: flush before block %d %s' % (number, flush))
+        require((edge in zero_starts) == zero_first,
+                'pause: zero sample at the flush edge %d before block %d: %s' % (edge, number, edge in zero_starts))
+        found = {edge_number - edge: fate for edge_number, fate in fates.items() if edge <= edge_number <= edge + 15}
+        require(found == expected, 'pause: first samples of block %d %s, expected %s' % (number, found, expected))
+
+    # the drop alone discards block 5, which ends past RESUME_INTERVAL even without its last sample
+    require(results[starts[4]][0] == 'spacing' and results[starts[4]][2] >= RESUME_INTERVAL + SYMBOL_CYCLES,
+            'pause: block 5 %s' % (results[starts[4]],))
+    require(results[starts[5]][0] == 'accepted' and results[starts[6]][0] == 'accepted',
+            'pause: blocks 6 and 7 %s %s' % (results[starts[5]], results[starts[6]]))
 
 
 def check_jitter(run, model, outputs):

@@ -210,12 +210,17 @@ class TdecModel:
         tail = self.tail
         tail['count'] += 1
         count = tail['count']
-        limit = tail['end'] + SYMBOL_CYCLES * count + FLUSH_SLACK + MAX_WAIT
+        limit = tail['end'] + SYMBOL_CYCLES * count + FLUSH_SLACK + 1
         assert start <= limit, 'follower %d of the block ending at %d starts at %d, after %d' % (
             count, tail['end'], start, limit)
-        assert start + WRITE_CYCLES <= tail['end'] + SLOT_DELAY + TAIL_READ, (
-            'follower %d of the block ending at %d completes its soft symbol after pass I1 reads it' % (
-                count, tail['end']))
+
+        # follower j completes position 1,023 - (CURSOR - j), written by t + 8 j + 153
+        written = start + WRITE_CYCLES
+        position = BLOCK_SYMBOLS - 1 - CURSOR + count
+        assert written <= tail['end'] + SYMBOL_CYCLES * count + 153, (
+            'position %d of the block ending at %d is written at %d' % (position, tail['end'], written))
+        assert written <= tail['end'] + SLOT_DELAY + TAIL_READ, (
+            'position %d of the block ending at %d is written after pass I1 reads it' % (position, tail['end']))
         if count == CURSOR:
             self.tail = None
 
