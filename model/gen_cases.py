@@ -311,6 +311,12 @@ def case_tailgap():
     # an early in_sync cuts a block so that the next one ends one cycle short of RESUME_INTERVAL
     run.block(length=(RESUME_INTERVAL - 1 - BLOCK_SYMBOLS * SYMBOL_CYCLES) // SYMBOL_CYCLES)
     run.block()
+
+    # block 9 starts 32 cycles after its nominal edge behind block 8, and its second sample comes on the
+    # edge of the flush's ninth zero sample, so eight zero samples fall between its first two samples
+    first_late = SYMBOL_CYCLES + 32
+    second_late = 2 * SYMBOL_CYCLES + FLUSH_SLACK + 1 + 8 * SYMBOL_CYCLES
+    run.block(first_spacing=first_late, spacing={1: second_late - first_late})
     return run
 
 
@@ -343,7 +349,7 @@ OUTCOMES = {
     'pause': 'accepted accepted accepted accepted spacing accepted accepted',
     'spacing': 'accepted spacing accepted accepted',
     'jitter': 'accepted accepted accepted spacing accepted',
-    'tailgap': 'accepted accepted accepted timing spacing accepted accepted early timing',
+    'tailgap': 'accepted accepted accepted timing spacing accepted accepted early timing accepted',
 }
 OUTCOME_KINDS = ('accepted', 'lost', 'early', 'spacing', 'timing')
 
@@ -535,6 +541,31 @@ def check_tailgap(run, model, outputs):
     require(results[starts[7]][0] == 'early', 'tailgap: block 7 %s' % (results[starts[7]],))
     require(results[starts[8]][:3:2] == ('timing', RESUME_INTERVAL - 1),
             'tailgap: block 8 %s' % (results[starts[8]],))
+
+    # a late first follower of block 8, then the flush at the first edge past the limit of the second
+    end = ends[starts[8]]
+    sampled = sorted(cycle for cycle, sync in run.samples if cycle > end and cycle not in dropped)
+    require(sampled[0] - end == SYMBOL_CYCLES + 32, 'tailgap: block 8 first follower at %d' % sampled[0])
+    edge = end + 1
+    while edge <= end + SYMBOL_CYCLES * (sum(1 for cycle in sampled if cycle < edge) + 1) + FLUSH_SLACK:
+        edge += 1
+    flush = flushes.get(end)
+    require(flush is not None and flush['start'] == edge, 'tailgap: flush after block 8 %s, expected from %d' % (
+        flush, edge))
+
+    # block 8 tail in start order, with real samples before and after the zero samples
+    owners = [owner for start, owner in model.starts]
+    last = [index for index, owner in enumerate(owners)
+            if isinstance(owner, tuple) and owner[0].start == starts[8] and owner[1] == BLOCK_SYMBOLS - 1]
+    require(len(last) == 1, 'tailgap: block 8 has %d last sequences' % len(last))
+    tail = [owner == 'zero' for owner in owners[last[0] + 1:last[0] + 1 + CURSOR]]
+    require(tail[0] is False and True in tail and False in tail[tail.index(True):],
+            'tailgap: tail of block 8 in order %s' % ''.join('z' if zero else 'r' for zero in tail))
+    require(results[starts[9]][0] == 'accepted' and results[starts[9]][2] >= RESUME_INTERVAL,
+            'tailgap: block 9 %s' % (results[starts[9]],))
+    block = finished.get(starts[9])
+    require(block is not None and block.zeros == flush['zeros'] > 0,
+            'tailgap: block 9 holds %s zero samples of %s' % (block and block.zeros, flush))
 
 
 CHECKS = {
