@@ -37,6 +37,13 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# whole branches that the tree left late or early
+# The repairs below then see the parasitics of the step's trial global
+# route, not the placement estimate.
+source flow/clock_balance.tcl
+clock_balance $build/reports/$stage.balance.rpt
+report_clock_arrivals $build/reports/$stage.balanced.clock.rpt
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1

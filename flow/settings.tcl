@@ -80,9 +80,25 @@ set slew_margin 10
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
-set clock_cluster_diameter 60
+set clock_cluster_diameter 100
 set clock_max_skew 0.25
 set hold_margin 0.05
+
+# balance of whole branches after the tree, around the register mean
+set clock_late_margin 0.03
+set clock_early_margin 0.05
+set clock_balance_rounds 8
+set clock_spread_tolerance 0.003
+# global_routing or placement
+set clock_balance_parasitics global_routing
+# a lifted branch's own buffer drives a single pin, so it starts at the
+# weakest cell of its family
+set clock_lift_cell sky130_fd_sc_hd__clkbuf_1
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_16
+set clock_balance_families {
+  {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+}
 
 # routing
 set signal_layers met1-met4

@@ -1,0 +1,377 @@
+# The tree builder balances the branches behind clock gates against the
+# free-running ones only coarsely. After the tree is built, each branch that
+# arrives late as a whole is sized up or fed from one level higher through a
+# buffer of its own, and each branch that arrives early as a whole gets one
+# more buffer. Branches are found from the clock port down, so the step
+# needs no instance names. The changes of a round are timed together, and a
+# change is taken back if its branch did not come closer to the window
+# around the register mean or went beyond the spread that the round started
+# with.
+
+proc clock_node_walk {} {
+  set registers [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set ::clock_parent [dict create]
+  set ::clock_input [dict create]
+  set ::clock_children [dict create]
+  set ::clock_sinks [dict create]
+  set ::clock_root_nodes {}
+  set pending [list [list "" [get_nets -of_objects [get_ports $::clock_pin]]]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item driver net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $pin]
+      if {[get_property $cell ref_name] eq $::macro_master} continue
+      if {[dict exists $registers $name]} {
+        if {$driver ne ""} { dict lappend ::clock_sinks $driver $name }
+        continue
+      }
+      set node [get_full_name $cell]
+      if {$driver eq ""} {
+        lappend ::clock_root_nodes $node
+      } else {
+        dict lappend ::clock_children $driver $node
+      }
+      dict set ::clock_parent $node $driver
+      dict set ::clock_input $node $name
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set output_net [get_nets -quiet -of_objects $output]
+        if {[llength $output_net]} {
+          lappend pending [list $node $output_net]
+        }
+      }
+    }
+  }
+}
+
+proc clock_node_children {node} {
+  if {[dict exists $::clock_children $node]} {
+    return [dict get $::clock_children $node]
+  }
+  return {}
+}
+
+proc clock_branch_pins {node} {
+  set pins {}
+  if {[dict exists $::clock_sinks $node]} {
+    set pins [dict get $::clock_sinks $node]
+  }
+  foreach child [clock_node_children $node] {
+    lappend pins {*}[clock_branch_pins $child]
+  }
+  return $pins
+}
+
+proc clock_pin_arrival {pin} {
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} { error "no clock arrival at $pin" }
+  return $arrival
+}
+
+# arrival at every register clock pin, then the earliest and latest pin
+# below each node
+proc clock_node_arrivals {} {
+  set ::clock_arrivals [dict create]
+  dict for {node pins} $::clock_sinks {
+    foreach pin $pins {
+      dict set ::clock_arrivals $pin [clock_pin_arrival $pin]
+    }
+  }
+  set ::clock_range [dict create]
+  foreach node $::clock_root_nodes {
+    clock_node_range $node
+  }
+}
+
+proc clock_node_range {node} {
+  set range {}
+  if {[dict exists $::clock_sinks $node]} {
+    foreach pin [dict get $::clock_sinks $node] {
+      set range [clock_range_add $range [dict get $::clock_arrivals $pin] $pin [dict get $::clock_arrivals $pin] $pin]
+    }
+  }
+  foreach child [clock_node_children $node] {
+    set child_range [clock_node_range $child]
+    if {[llength $child_range]} {
+      set range [clock_range_add $range {*}$child_range]
+    }
+  }
+  dict set ::clock_range $node $range
+  return $range
+}
+
+proc clock_range_add {range low low_pin high high_pin} {
+  if {![llength $range]} {
+    return [list $low $low_pin $high $high_pin]
+  }
+  if {$low < [lindex $range 0]} { lset range 0 $low; lset range 1 $low_pin }
+  if {$high > [lindex $range 2]} { lset range 2 $high; lset range 3 $high_pin }
+  return $range
+}
+
+proc clock_register_spread {} {
+  set values [dict values $::clock_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set order [lsort -real -stride 2 -index 1 $::clock_arrivals]
+  set ::clock_earliest [lindex $order 0]
+  set ::clock_latest [lindex $order end-1]
+  return [list $mean [lindex $order 1] [lindex $order end]]
+}
+
+# highest nodes whose whole branch lies beyond the bound
+proc clock_branches {side bound} {
+  set found {}
+  set pending $::clock_root_nodes
+  while {[llength $pending]} {
+    set pending [lassign $pending node]
+    set range [dict get $::clock_range $node]
+    if {![llength $range]} continue
+    lassign $range low low_pin high high_pin
+    if {($side eq "late" && $low > $bound) || ($side eq "early" && $high < $bound)} {
+      lappend found $node
+    } else {
+      lappend pending {*}[clock_node_children $node]
+    }
+  }
+  return $found
+}
+
+# time outside the window summed over the branch, and its range
+proc clock_cost {node} {
+  set cost 0.0
+  set low ""
+  set high ""
+  foreach pin [clock_branch_pins $node] {
+    set arrival [dict get $::clock_arrivals $pin]
+    set cost [expr {$cost + max(0.0, $arrival - $::clock_window_high) + max(0.0, $::clock_window_low - $arrival)}]
+    if {$low eq "" || $arrival < $low} { set low $arrival }
+    if {$high eq "" || $arrival > $high} { set high $arrival }
+  }
+  return [list $cost $low $high]
+}
+
+proc clock_better {before after} {
+  lassign $after cost low high
+  expr {$cost < [lindex $before 0] - 1e-4 && $low >= $::clock_spread_low && $high <= $::clock_spread_high}
+}
+
+# the next stronger cell of the node's family, or nothing
+proc clock_stronger_cell {node} {
+  set master [get_property [get_cells $node] ref_name]
+  foreach family $::clock_balance_families {
+    set index [lsearch -exact $family $master]
+    if {$index >= 0} {
+      return [lindex $family [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+# remove_buffers without a match would strip every buffer, so the name is
+# checked first
+proc clock_remove {name} {
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} { error "no single buffer $name" }
+  remove_buffers $cells
+}
+
+proc clock_is_buffer {node} {
+  get_property [get_lib_cells -of_objects [get_cells $node]] is_buffer
+}
+
+proc clock_location {node} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells $node]] getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc clock_later_first {a b} {
+  expr {[lindex [dict get $::clock_range $a] 2] < [lindex [dict get $::clock_range $b] 2] ? 1 : -1}
+}
+
+proc clock_earlier_first {a b} {
+  expr {[lindex [dict get $::clock_range $a] 0] > [lindex [dict get $::clock_range $b] 0] ? 1 : -1}
+}
+
+# time outside the window summed over every register
+proc clock_total_cost {} {
+  set cost 0.0
+  foreach arrival [dict values $::clock_arrivals] {
+    set cost [expr {$cost + max(0.0, $arrival - $::clock_window_high) + max(0.0, $::clock_window_low - $arrival)}]
+  }
+  return $cost
+}
+
+proc clock_size {node} {
+  set stronger [clock_stronger_cell $node]
+  if {$stronger eq "" || [dict get $::clock_parent $node] eq ""} { return "" }
+  set master [get_property [get_cells $node] ref_name]
+  if {[catch {replace_cell [get_cells $node] $stronger}]} { return "" }
+  return [list size $node $master]
+}
+
+# The node moves from its parent's net to the net that feeds the parent,
+# behind a buffer of its own placed at the parent. The buffer drives one
+# pin, so it is faster than the shared parent. It starts as the weakest
+# cell, and later rounds size it up while the branch is still late.
+proc clock_lift {node} {
+  set parent [dict get $::clock_parent $node]
+  if {$parent eq "" || [dict get $::clock_parent $parent] eq "" || ![clock_is_buffer $parent]} { return "" }
+  set input [dict get $::clock_input $node]
+  set iterm [sta::sta_to_db_pin [get_pins $input]]
+  set old_net [$iterm getNet]
+  set new_net [[sta::sta_to_db_pin [get_pins [dict get $::clock_input $parent]]] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  set buffer [insert_buffer -buffer_cell $::clock_lift_cell -load_pins [list $input] \
+    -location [clock_location $parent] -buffer_name clock_lift -net_name clock_lift]
+  return [list lift $node [list [$buffer getName] [$old_net getName]]]
+}
+
+# a buffer behind the driver of the branch delays only the branch
+proc clock_delay {node} {
+  set output [lindex [get_pins -of_objects [get_cells $node] -filter "direction == output"] 0]
+  set buffer [insert_buffer -buffer_cell $::clock_delay_cell -net [get_full_name [get_nets -of_objects $output]] \
+    -location [clock_location $node] -buffer_name clock_delay -net_name clock_delay]
+  return [list delay $node [$buffer getName]]
+}
+
+proc clock_undo {change} {
+  lassign $change kind node detail
+  switch $kind {
+    size {
+      replace_cell [get_cells $node] $detail
+    }
+    lift {
+      lassign $detail buffer old_net
+      clock_remove $buffer
+      set iterm [sta::sta_to_db_pin [get_pins [dict get $::clock_input $node]]]
+      $iterm disconnect
+      $iterm connect [[ord::get_db_block] findNet $old_net]
+    }
+    delay {
+      clock_remove $detail
+    }
+  }
+}
+
+# Some wires of the tree come out far slower on the routes than the
+# placement estimate says, and the global routes foretell this, so the step
+# can time the tree on a trial global route and route each round's changes
+# again.
+proc clock_parasitics {} {
+  if {$::clock_balance_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc clock_balance {log} {
+  set out [open $log w]
+  if {$::clock_balance_parasitics eq "global_routing"} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    foreach {layer adjustment} $::layer_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  clock_node_walk
+  clock_node_arrivals
+  for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
+    lassign [clock_register_spread] mean low high
+    puts $out [format "round %d: mean %.4f, from %.4f to %.4f, spread %.4f" $round $mean $low $high [expr {$high - $low}]]
+    puts $out "  earliest $::clock_earliest"
+    puts $out "  latest $::clock_latest"
+    flush $out
+    set ::clock_window_low [expr {$mean - $::clock_early_margin}]
+    set ::clock_window_high [expr {$mean + $::clock_late_margin}]
+    set ::clock_spread_low $low
+    set ::clock_spread_high $high
+    set total [clock_total_cost]
+
+    # Every late branch is sized up or lifted and every early one delayed,
+    # one branch of each parent a round, since a change moves the branches
+    # beside it too.
+    set changes {}
+    set parents [dict create]
+    foreach node [lsort -command clock_later_first [clock_branches late $::clock_window_high]] {
+      set parent [dict get $::clock_parent $node]
+      if {[dict exists $parents $parent]} continue
+      set change [clock_size $node]
+      if {$change eq ""} { set change [clock_lift $node] }
+      if {$change ne ""} {
+        lappend changes [list $change [clock_cost $node]]
+        dict set parents $parent 1
+      }
+    }
+    foreach node [lsort -command clock_earlier_first [clock_branches early $::clock_window_low]] {
+      set parent [dict get $::clock_parent $node]
+      if {[dict exists $parents $parent]} continue
+      lappend changes [list [clock_delay $node] [clock_cost $node]]
+      dict set parents $parent 1
+    }
+    if {![llength $changes]} {
+      puts $out "  no branch outside the window"
+      break
+    }
+    clock_parasitics
+    clock_node_walk
+    clock_node_arrivals
+
+    # changes whose branch did not improve are taken back
+    set kept {}
+    set undone 0
+    foreach item $changes {
+      lassign $item change before
+      if {[clock_better $before [clock_cost [lindex $change 1]]]} {
+        lappend kept $change
+      } else {
+        clock_undo $change
+        incr undone
+      }
+    }
+    clock_parasitics
+    clock_node_walk
+    clock_node_arrivals
+    set counts [dict create size 0 lift 0 delay 0]
+    foreach change $kept {
+      dict incr counts [lindex $change 0]
+    }
+    puts $out "  kept: [dict get $counts size] sized up, [dict get $counts lift] lifted, [dict get $counts delay] delayed; $undone taken back"
+
+    # The round stands if less time lies outside the window and the spread
+    # grew by no more than the tolerance, which lets the latest branches
+    # wait for a later round.
+    lassign [clock_register_spread] new_mean new_low new_high
+    set new_total [clock_total_cost]
+    if {$new_total >= $total || $new_high - $new_low > $high - $low + $::clock_spread_tolerance} {
+      foreach change [lreverse $kept] {
+        clock_undo $change
+      }
+      clock_parasitics
+      clock_node_walk
+      clock_node_arrivals
+      puts $out [format "  spread %.4f, outside the window %.3f against %.3f, round taken back" \
+        [expr {$new_high - $new_low}] $new_total $total]
+      break
+    }
+  }
+  lassign [clock_register_spread] mean low high
+  puts $out [format "end: mean %.4f, from %.4f to %.4f, spread %.4f" $mean $low $high [expr {$high - $low}]]
+  puts $out "  earliest $::clock_earliest"
+  puts $out "  latest $::clock_latest"
+  close $out
+  if {$::clock_balance_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+  }
+}
