@@ -78,3 +78,9 @@ Latency and rate
 A block of 1,024 symbols arrives every 8,192 cycles, and its first data byte
 leaves exactly 15,193 cycles after its last sample, at both code rates. The
 frame decoder can rely on this constant.
+
+The front end may deliver samples 7, 8 or 9 cycles apart, as its timing
+recovery jitters about a clock edge, within the rules of :doc:`interface`.
+A block that ``tdec`` discards (spacing error, early ``in_sync`` or its
+timing) is reported in the status packet of the next accepted block, and the
+next good block is accepted.

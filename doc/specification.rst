@@ -621,7 +621,11 @@ The block is one flat level, so timing across a hierarchy of hardened
 partitions does not arise. The synthesis of the frozen RTL, at ``FB_TAPS``
 48, gave 67,419 cells: inner SISO 30,683, outer SISO 19,739, equalizer
 10,200, byte packer 5,379, scheduler 723, interleaver 377, ingress 233, and
-the rest in wrappers and the top. The SISOs, the equalizer and the byte
+the rest in wrappers and the top. With the changes of R9 to R12 (commit
+37b6ce6) it gives 67,877: inner SISO 30,630, outer SISO 20,180, equalizer
+10,252, byte packer 5,341, scheduler 686, interleaver 374, ingress 329. The
+ingress gained the flush timer, and the other units moved by the synthesis
+of the flat netlist alone. The SISOs, the equalizer and the byte
 packer came out above their planned counts, mostly in window storage and
 the LLR trees, so the smallest accepted feedback length was chosen, and the
 count still stands well above the estimate of 38,000 (review finding R6).
@@ -637,16 +641,16 @@ utilization of 46%, plus the macros with their 10 um halos:
 ==============================  ===================================
 Quantity                        Value
 ==============================  ===================================
-cell area with scan flops       795,358 um\ :sup:`2`
+cell area with scan flops       798,059 um\ :sup:`2`
 macros with halos               7 x 475.3 x 466.46 = 1,551,959 um\ :sup:`2`
-core area                       795,358 / 0.46 + 1,551,959 = 3,280,998 um\ :sup:`2`
-die, on the row grid            2,305.06 x 1,441.60 um (3.323 mm\ :sup:`2`)
-utilization on the grid         45.94%
+core area                       798,059 / 0.46 + 1,551,959 = 3,286,870 um\ :sup:`2`
+die, on the row grid            2,307.36 x 1,444.32 um (3.333 mm\ :sup:`2`)
+utilization on the grid         45.84%
 ==============================  ===================================
 
 The macros stand in two rows, 60 um apart. The north row (``u_sym0``,
 ``u_sym1``, ``u_ext0``, ``u_ext1``, mirrored MX) has its top edge at 1,401.50
-um, 40.1 um below the north edge, and faces its read data and low address
+um, 42.8 um below the north edge, and faces its read data and low address
 pins down to the logic band. The south row (``u_sym2``, ``u_ext2``,
 ``u_ext3``, R0) stands under the three eastern columns with its top edge at
 490.70 um, 44.24 um above the south edge, and leaves the south-west corner to
@@ -680,7 +684,11 @@ One tree is built from a root at the centre of the band, fed by a trunk
 buffer from the ``clk`` pin up the gap between ``u_sym2`` and ``u_ext2``. The
 fourteen SRAM clock pins belong to the register tree and are balanced to its
 mean insertion delay within 0.2 ns, and the register skew target is 0.3 ns.
-The project's clock report gives both at every corner.
+The project's clock report gives both at every corner. Leaf clusters span at
+most 100 um. After the tree is built, whole branches that arrive late or
+early against the register mean are sized up, fed from a higher level or
+delayed, judged on a trial global route, because routing moves branches by
+more than the placement estimate foretells.
 
 Port budgets in the other mode
 ------------------------------
@@ -697,8 +705,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f76b0fa. At that commit the synthesized cell
-area with scan flops gives the outline above: a die of 2,305.06 x 1,441.60 um,
-3.323 mm\ :sup:`2`, at 46% of the area that the macros and halos leave. After
+area with scan flops (795,358 um\ :sup:`2`) gave a die of 2,305.06 x 1,441.60
+um, 3.323 mm\ :sup:`2`, at 46% of the area that the macros and halos leave. After
 the freeze an RTL change needs a reason from a report, a review or a failing
 test, and a change that the frozen recursions ``tdec_inner_acs`` and
 ``tdec_outer_acs`` take part in must be proved equal to them.
+
+The cases R9 to R12 of the design review changed the ingress, the
+equalizer's sequence control and the scheduler after the freeze (commit
+37b6ce6). The recursions, the SISOs, the interleaver and the byte packer did
+not change. The floorplan script computes the outline from each synthesis,
+so the die grew with the cell area by 0.3% to the figures of the table
+above.

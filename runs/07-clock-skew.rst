@@ -164,9 +164,6 @@ Failed and unchecked
   LVS, the logic checks and the rest were not run on the new layout.
 * The tree stage takes longer. The step itself routes the whole design once
   and the changed nets once or twice a round.
-* The stamp of the tree stage in the ``Makefile`` does not list
-  ``flow/clock_balance.tcl``, so an edit of that file alone does not redo
-  the stage.
 * Two earlier tries are not in the table. One judged every change on its
   own with the placement estimate, and took several seconds a change on
   the full design, so its layout was stopped during the tree stage. On the

@@ -1,15 +1,34 @@
 Runs
 ====
 
-Every layout figure below comes from ``make`` at commit 15f82a9, on the RTL
-frozen at f76b0fa. The flow rebuilds byte-identical results from the same
-commit (routed DEF sha256 ``9ff0db34...``), so the stage reports of any
-build folder made from it hold these figures. Setup slack is at
-ss_100C_1v60 and hold slack the worst of the three corners, both in mode
-``func``.
+Two layouts decided things so far. The first was built by ``make`` at
+commit 15f82a9 from the RTL frozen at f76b0fa (routed DEF sha256
+``9ff0db34...``). The second is built by ``make`` at commit 0249507, after
+the changes of review cases R9 to R12 and the clock balance step (routed
+DEF sha256 ``26a0a77f...``). The flow rebuilds byte-identical results from
+the same commit, so the stage reports of any build folder made from it hold
+these figures. Setup slack is at ss_100C_1v60 and hold slack the worst of
+the three corners, both in mode ``func``.
 
 Table of runs
 -------------
+
+Present layout, commit 0249507:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+synthesis       ideal, by fanout   -3.429    -1,810.2    \-        \-         \-     2.118       06
+placement       placement          0.312     0.000       0.122     134        \-     2.274       07
+clock tree      trial global       0.133     0.000       0.078     \-         \-     2.297       07
+                route
+global route    global routes      0.166     0.000       0.102     160        \-     2.298       07
+route           extracted          0.034     0.000       0.104     \-         0      2.298       07
+sign-off        sign-off's own     SIGNOFF_SETUP  0.000  SIGNOFF_HOLD  \-    0      SIGNOFF_AREA  08
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+Layout of the frozen RTL, commit 15f82a9:
 
 ==============  =================  ========  ==========  ========  =========  =====  ==========  ========
 Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
@@ -24,12 +43,14 @@ sign-off        sign-off's own     0.2765    0.000       0.0879    \-         0 
 ==============  =================  ========  ==========  ========  =========  =====  ==========  ========
 
 The flow's area is its design area with the macros and tap cells. Sign-off's
-is its cell area (0.858 mm2, without taps, fill or decap) and the macros
-(1.423 mm2). The die is 2,305.06 x 1,441.60 um (3.323 mm2) in every run
-from the floorplan on. Overflow is the global router's count of tracks over
-capacity with the flow's layer adjustments, and DRC the router's violations
-after detailed routing. The sign-off row is the whole run with ``--record``,
-which passed every check, LVS included, with no DRC marker.
+is its cell area (without taps, fill or decap) and the macros (1.423 mm2).
+The die is 2,305.06 x 1,441.60 um (3.323 mm2) on the first layout and
+2,307.36 x 1,444.32 um (3.333 mm2) on the present one, in every run from
+the floorplan on. Overflow is the global router's count of tracks over
+capacity with the flow's layer adjustments (``reports/*.overflow.rpt``), and
+DRC the router's violations after detailed routing. The sign-off rows are
+whole runs with ``--record``. On the present layout the clock tree's slack
+is from its trial global route, on which the balance step times the tree.
 
 The stand-in trials of the flow, made before the RTL was complete, kept no
 reports, so they are not listed.
@@ -48,6 +69,12 @@ Record                Content
                       timing by corner, GDS and hand-off views
 05-signoff            the whole sign-off run, SIGNOFF PASS with LVS and
                       no DRC marker
+06-review-cases       runs for review cases R9 to R12 on the design before
+                      and after its change, the symbol order check,
+                      mutants
+07-clock-skew         the register clock spread at the slow corner, the
+                      clock balance step
+08-signoff            the whole sign-off run of the present layout
 ====================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
@@ -56,6 +83,6 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-* The register clock spread at ss_100C_1v60 is 0.319 ns in the clock
-  report, over the target of 0.3 ns (Clock tree, routing and GDS). The
-  layout is frozen for this revision, so ``make signoff`` fails on it.
+None on the present layout. The register clock spread that missed its
+target on the layout of the frozen RTL (0.319 ns at ss_100C_1v60) is
+0.245 ns on the present one (07-clock-skew).
