@@ -26,7 +26,7 @@ include tools/tools.mk
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan FORCE
-.PHONY: views clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures
+.PHONY: views clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures unit
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -256,8 +256,13 @@ signoff: all views
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+# unit testbenches of the ingress, scheduler, byte packer and equalizer
+unit:
+	BUILD=$(BUILD)/unit bash tests/unit/top/run.sh
+	$(MAKE) --no-print-directory -C tests/unit/dfe run FB_TAPS=48 BUILD=$(abspath $(BUILD))/unit/dfe
+
 ci:
-	@$(call run_steps,ci-signoff ci-flow equivalence early check-floorplan)
+	@$(call run_steps,ci-signoff ci-flow equivalence early check-floorplan unit order-check)
 
 # small copies of the pictures for the run records
 RUN_PICTURE_WIDTH := 900
