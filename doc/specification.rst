@@ -701,6 +701,27 @@ timed in both modes, the scan ports carry the functional budgets (5.2 ns in,
 ``sky130_fd_sc_hd__buf_2``. ``rst_n`` is bounded by a 5 ns maximum delay to
 the synchronizer, with no hold check, because it is asynchronous.
 
+ECO revision
+------------
+
+The revision ``tdec_eco`` differs from the base revision in one function.
+The inner SISO's two extrinsic values are scaled by 3/4 after the extrinsic
+register and before they fork to the page write registers:
+
+* ``r = (3 e + 2 - s) >>> 2``, where s is 1 for a negative e and 0 otherwise,
+  which is 3 e / 4 rounded to nearest with ties away from zero.
+* ``r`` is saturated to -127 to 127. For e in -127 to 127, r lies in -95 to
+  95, so the saturation never binds.
+
+Everything else, the outer SISO's extrinsic values and the decisions of pass
+O5 included, is as in the base revision, and so are the latency, the ports
+and the schedule. The revision's RTL is the base RTL with the inner SISO
+taken from ``eco/rtl/``, where the scaler module ``tdec_extrinsic_scale``
+drives ``wr_ext2`` and ``wr_ext1``. The ECO revision is made on
+the base revision's routed layout: the clock tree, the macros and the pins
+stay as they are, at most 150 cells are added and at most 400 moved, and no
+register is added.
+
 RTL freeze
 ----------
 
