@@ -713,9 +713,9 @@ register and before they fork to the page write registers:
 * ``r`` is saturated to -127 to 127. For e in -127 to 127, r lies in -95 to
   95, so the saturation never binds.
 
-Everything else, the outer SISO's extrinsic values and the decisions of pass
-O5 included, is as in the base revision, and so are the latency, the ports
-and the schedule. The revision's RTL is the base RTL with the inner SISO
+The outer SISO and pass O5 compute as in the base revision, from the scaled
+inner values that they read, and the latency, the ports and the schedule do
+not change. The revision's RTL is the base RTL with the inner SISO
 taken from ``eco/rtl/``, where the scaler module ``tdec_extrinsic_scale``
 drives ``wr_ext2`` and ``wr_ext1``. The ECO revision is made on
 the base revision's routed layout: the clock tree, the macros and the pins

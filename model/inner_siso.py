@@ -83,6 +83,12 @@ def extrinsic(alpha, branch, beta, prior2, prior1):
     return sat(a2 - prior2, EXT_MAX), sat(a1 - prior1, EXT_MAX)
 
 
+def scale_extrinsic(value):
+    # ECO revision only, 3 e / 4 with ties away from zero on the way to the pages
+    quarter = (3 * value + 2 - int(value < 0)) >> 2
+    return sat(quarter, EXT_MAX)
+
+
 def decode_stream(symbols, prior2, prior1):
     metrics = [branch_metrics(*step) for step in zip(symbols, prior2, prior1)]
     steps = len(metrics)

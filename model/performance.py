@@ -20,7 +20,7 @@ def label_errors(decision, level):
 
 
 def measure(job):
-    snr_db, rate, blocks, seed, taps, adapt = job
+    snr_db, rate, blocks, seed, taps, adapt, eco = job
     transmitter = Transmitter(seed)
     channel = Channel(taps, snr_db, seed + 1)
 
@@ -57,7 +57,7 @@ def measure(job):
         def observe(iteration, result, bits=bits):
             bit_errors[iteration - 1] += sum(1 for got, sent in zip(result['bits'], bits) if got != sent)
 
-        result = decode([output['soft'] for output in block_outputs], rate, observe)
+        result = decode([output['soft'] for output in block_outputs], rate, observe, eco=eco)
         observe(ITERATIONS, result)
         failed += result['bits'] != bits
     return snr_db, symbol_errors, label_bit_errors, bit_errors, failed
@@ -73,13 +73,14 @@ def main(arguments):
     parser.add_argument('--channel', choices=sorted(CHANNELS), default='multipath')
     parser.add_argument('--frozen', action='store_true', help='keep the initial coefficients')
     parser.add_argument('--workers', type=int, default=2)
+    parser.add_argument('--eco', action='store_true', help='inner extrinsic values scaled by 3/4')
     options = parser.parse_args(arguments)
 
     rate = RATE_HALF if options.rate == '1/2' else RATE_QUARTER
     bits_per_block = BLOCK_SYMBOLS if rate == RATE_HALF else BLOCK_SYMBOLS // 2
     taps = CHANNELS[options.channel]
     adapt = not options.frozen
-    jobs = [(snr, rate, options.blocks, options.seed, taps, adapt) for snr in options.snr]
+    jobs = [(snr, rate, options.blocks, options.seed, taps, adapt, options.eco) for snr in options.snr]
     with Pool(min(options.workers, len(jobs))) as pool:
         rows = pool.map(measure, jobs)
 
@@ -87,6 +88,8 @@ def main(arguments):
     bits = options.blocks * bits_per_block
     print('rate %s, channel %s %s, %d data blocks per point after one training block' % (
         options.rate, options.channel, taps, options.blocks))
+    if options.eco:
+        print('ECO revision: inner extrinsic values scaled by 3/4')
     if adapt:
         print('equalizer step shifts %d and %d in the training block, %d and %d after it' % (
             TRAINING_STEPS + DATA_STEPS))

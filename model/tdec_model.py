@@ -6,7 +6,7 @@ from params import (BLOCK_SYMBOLS, SYMBOL_CYCLES, CURSOR, FB_TAPS, SLOT_DELAY, L
                     TAG_FF_STEP, TAG_FB_STEP, TAG_OUTER_RATE, TAG_TRAINING, TAG_ADAPT, TAG_EQ_RESTART,
                     DEFAULT_FF_STEP, DEFAULT_FB_STEP, DEFAULT_OUTER_RATE, DEFAULT_TRAINING, DEFAULT_ADAPT)
 from dfe import Equalizer
-from inner_siso import inner_pass
+from inner_siso import inner_pass, scale_extrinsic
 from outer_siso import outer_pass
 
 OP_WORD = 0x01
@@ -30,11 +30,14 @@ FLAG_OUTSIDE = 0x40
 REASONS = {FLAG_EARLY_SYNC: 'early', FLAG_SPACING: 'spacing', FLAG_TIMING: 'timing'}
 
 
-def decode(symbols, rate, observe=None, pages=None):
+def decode(symbols, rate, observe=None, pages=None, eco=False):
     prior2 = None
     prior1 = None
     for iteration in range(1, ITERATIONS + 1):
         ext2, ext1 = inner_pass(symbols, prior2, prior1)
+        if eco:
+            ext2 = [scale_extrinsic(value) for value in ext2]
+            ext1 = [scale_extrinsic(value) for value in ext1]
         if pages is not None:
             pages(iteration, 'inner', ext2, ext1)
         if iteration == ITERATIONS:
@@ -75,9 +78,10 @@ class Block:
 
 
 class TdecModel:
-    def __init__(self, fb_taps=FB_TAPS, pages=None):
+    def __init__(self, fb_taps=FB_TAPS, pages=None, eco=False):
         self.equalizer = Equalizer(fb_taps=fb_taps)
         self.pages = pages
+        self.eco = eco
         self.outputs = []
         self.log = []
         self.blocks = []
@@ -309,7 +313,7 @@ class TdecModel:
         if self.pages is not None:
             def hook(iteration, kind, page2, page1):
                 self.pages(block, iteration, kind, page2, page1)
-        block.result = decode(block.symbols, settings['rate'], pages=hook)
+        block.result = decode(block.symbols, settings['rate'], pages=hook, eco=self.eco)
 
         # data packet
         first = block.end + LATENCY
@@ -374,11 +378,13 @@ def read_expected(path):
 
 
 def main(arguments):
+    eco = '--eco' in arguments
+    arguments = [argument for argument in arguments if argument != '--eco']
     if len(arguments) not in (1, 2):
-        print('usage: python3 model/tdec_model.py STIM_HEX [EXPECT_HEX]')
+        print('usage: python3 model/tdec_model.py [--eco] STIM_HEX [EXPECT_HEX]')
         return 2
     events, end = read_stimulus(arguments[0])
-    model = TdecModel()
+    model = TdecModel(eco=eco)
     outputs = model.run(events, end)
     for entry in model.log:
         print('edge %d: %s' % (entry[0], ' '.join(str(field) for field in entry[1:])))
