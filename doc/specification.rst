@@ -715,7 +715,21 @@ register and before they fork to the page write registers:
 
 The outer SISO and pass O5 compute as in the base revision, from the scaled
 inner values that they read, and the latency, the ports and the schedule do
-not change. The revision's RTL is the base RTL with the inner SISO
+not change.
+
+On the channel of `Decoding performance`_ the scaling lowers the bit error
+rate where five iterations do not yet correct every block. The table was
+made by ``python3 model/performance.py --eco --snr 10 11 12`` at commit
+3f4da94, with the base revision's figures from the table above.
+
+======  ==================  ==================  ==================
+SNR dB  iter 5 BER, base    iter 5 BER, ECO     blocks with errors,
+                                                base and ECO
+======  ==================  ==================  ==================
+10      0.038               0.025               5 and 5 of 6
+11      0.0028              0.00016             3 and 1 of 6
+12      0                   0                   0 and 0 of 6
+======  ==================  ==================  ================== The revision's RTL is the base RTL with the inner SISO
 taken from ``eco/rtl/``, where the scaler module ``tdec_extrinsic_scale``
 drives ``wr_ext2`` and ``wr_ext1``. The ECO revision is made on
 the base revision's routed layout: the clock tree, the macros and the pins
