@@ -25,7 +25,7 @@ clock tree      trial global       0.133     0.000       0.078     \-         \-
                 route
 global route    global routes      0.166     0.000       0.102     160        \-     2.298       07
 route           extracted          0.034     0.000       0.104     \-         0      2.298       07
-sign-off        sign-off's own     SIGNOFF_SETUP  0.000  SIGNOFF_HOLD  \-    0      SIGNOFF_AREA  08
+sign-off        sign-off's own     0.1698    0.000       0.1044    \-         0      2.270       08
 ==============  =================  ========  ==========  ========  =========  =====  ==========  ========
 
 Layout of the frozen RTL, commit 15f82a9:
