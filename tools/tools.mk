@@ -46,3 +46,10 @@ sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # the equivalence check under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# ECO revision
+# a lone module into a small gate netlist, with the library and rules of
+# the whole synthesis
+cell_synth_run = $(SYNTH_TOOL) --top $(1) --lib $(LIB_SLOW) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+  --threads $(THREADS) --same-polarity $(foreach pattern,$(SYNTH_DONT_USE),--dont-use '$(pattern)') \
+  --sdc $(3) -o $(2) $(4)
