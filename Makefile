@@ -250,7 +250,8 @@ signoff-run: views
 	@tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff: all views
-	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check)
+	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check \
+	  eco-signoff-run eco-equivalence eco-scan-check eco-clock-report)
 
 # CI, without the layout past placement
 ci-signoff:
@@ -279,3 +280,98 @@ run-pictures: runs/layout.png runs/placement.png
 .PHONY: order-check
 order-check:
 	$(MAKE) --no-print-directory -f tools/verify.mk order-check VERIFY_BUILD=$(BUILD)/verify
+
+# ECO revision
+# The revision is made on the base revision's routed database, in a build
+# folder of its own. Its views, GDS and clock report come from the rules
+# above, run again with BUILD set to that folder.
+.PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check
+
+ECO_BUILD := build/eco
+
+# the rules below belong to the base build's make, not to the runs that it
+# starts in the ECO folder
+ifneq ($(BUILD),$(ECO_BUILD))
+
+ECO_BASE := $(BUILD)
+ECO_THREADS := 6
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["files"]))')
+ECO_SCALE_TOP := tdec_extrinsic_scale
+ECO_SCALE_NETLIST := $(ECO_BUILD)/scale/$(ECO_SCALE_TOP).v
+ECO_SCALE_CELLS := $(ECO_BUILD)/scale/$(ECO_SCALE_TOP).tcl
+
+# the routed stage of the ECO folder is never made by the rules above, which
+# would start from its own floorplan
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) \
+  RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_BUILD)/stamps/route
+
+eco-synth:
+	@$(eco_make) synth
+
+$(ECO_SCALE_NETLIST): THREADS := $(ECO_THREADS)
+$(ECO_SCALE_NETLIST): eco/rtl/$(ECO_SCALE_TOP).sv flow/eco_scale.sdc
+	mkdir -p $(dir $@)
+	$(call cell_synth_run,$(ECO_SCALE_TOP),$@,flow/eco_scale.sdc,$<) > $(ECO_BUILD)/scale/synth.log 2>&1 || { cat $(ECO_BUILD)/scale/synth.log; exit 1; }
+
+$(ECO_SCALE_CELLS): $(ECO_SCALE_NETLIST) flow/eco_cells.py
+	python3 flow/eco_cells.py $< $@
+
+eco-scale: $(ECO_SCALE_CELLS)
+
+# The base database is an input by its hash, not a prerequisite, so that no
+# ECO target can set off a stage of the base build.
+$(ECO_BUILD)/stamps/eco: $(ECO_SCALE_CELLS) FORCE
+	@test -f $(ECO_BASE)/route.odb || { echo "$(ECO_BASE)/route.odb is missing: run make first"; exit 1; }
+	@$(call stamp,$(ECO_BASE)/route.odb $(ECO_SCALE_CELLS) flow/eco.tcl $(LAYOUT_COMMON),$(call layout_run,flow/eco.tcl))
+
+$(ECO_BUILD)/route.odb: BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/route.odb: THREADS := $(ECO_THREADS)
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/stamps/eco
+	@$(eco_make) $(ECO_BUILD)/views/sram.lib $(ECO_BUILD)/views/sram.lef
+	@$(call logged,ECO_START=$(ECO_BASE)/route.odb ECO_CELLS=$(ECO_SCALE_CELLS) ECO_THREADS=$(ECO_THREADS) $(call layout_run,flow/eco.tcl),eco)
+	@cat $(ECO_BUILD)/reports/eco.changes.rpt
+
+eco-route: $(ECO_BUILD)/route.odb
+
+eco-views: $(ECO_BUILD)/route.odb
+	@$(eco_make) views
+
+eco-clock-report: eco-views
+	@$(eco_make) clock-report
+
+eco: eco-synth eco-route eco-views
+
+all: eco
+
+# scan shift through every chain of the ECO netlist, whose chains are the base's
+eco-scan-check: $(ECO_BUILD)/route.odb
+	$(MAKE) --no-print-directory -f tools/verify.mk scan-check VERIFY_BUILD=$(ECO_BUILD)/verify \
+	  SCAN_NETLIST=$(ECO_BUILD)/route.v SCAN_CHAINS=$(ECO_BASE)/reports/scan_chains.rpt
+
+# equivalence of the routed ECO netlist with the revision's RTL
+ECO_EQUIV_DIR = $(realpath $(ECO_BUILD))/equivalence
+
+eco-equivalence: BUILD := $(ECO_BUILD)
+eco-equivalence: THREADS := $(ECO_THREADS)
+eco-equivalence: RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence: $(ECO_BUILD)/route.odb
+	test -d $(ECO_BUILD)/synth/stages || { echo "run make eco-synth first"; exit 1; }
+	rm -rf $(ECO_BUILD)/equivalence
+	mkdir -p $(ECO_BUILD)/equivalence/in
+	cp $(LIB_SLOW) $(ECO_EQUIV_DIR)/in/cells.lib
+	cp $(ECO_BUILD)/views/sram.lib $(ECO_EQUIV_DIR)/in/sram.lib
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQUIV_DIR)/in/stages
+	@$(call logged,$(call equiv_reference,$(ECO_EQUIV_DIR)/in/ref.v),equivalence_reference)
+	$(call equiv_candidate,$(ECO_BUILD)/route.v,$(ECO_EQUIV_DIR)/in/net.v)
+	$(call equiv_job,$(ECO_EQUIV_DIR))
+	@$(call logged,$(call equiv_run,$(ECO_EQUIV_DIR)),equivalence)
+	@tail -1 $(ECO_BUILD)/logs/equivalence.log
+
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+
+eco-signoff-run: eco-views
+	mkdir -p $(ECO_BUILD)/logs
+	signoff run signoff/$(TOP)_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log
+	@tail -1 $(ECO_BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
+
+endif
