@@ -5,52 +5,57 @@ handheld mobile-TV demodulator. It takes one 10-bit sample per symbol from the
 front end, equalizes it with a decision-feedback equalizer (24 feedforward and
 48 feedback taps), and decodes the serially concatenated code with an inner
 and an outer sliding-window log-MAP decoder over five iterations. Decoded
-bytes and a status packet per block leave on the east edge a fixed 15,129
+bytes and a status packet per block leave on the east edge a fixed 15,193
 cycles after each block's last symbol. The block is one flat level, `tdec`,
-in sky130hd at 86.10 MHz with seven 1024x8 SRAMs and full scan.
+in sky130hd at 86.10 MHz with seven 1024x8 SRAMs and full scan. It comes in
+two revisions: the base revision, and the ECO revision `tdec_eco`, which
+scales the inner decoder's extrinsic values by 3/4 and is made on the base
+revision's routed layout.
 
 ![Routed layout of tdec](runs/layout.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
+"Sign-off" is the whole `signoff run signoff/tdec.toml --record` on the
+layout that `make` builds at commit 0249507 (`runs/08-signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.277 ns | sign-off |
-| Hold slack, every mode and corner | >= 0 ns | +0.088 ns (ff_n40C_1v95) | sign-off |
-| Setup slack, `scan_clk` 40 ns (shift) | >= 0 ns | +17.48 ns | sign-off |
-| Block latency, last sample to first byte | <= 18,432 cycles, equal for every block | 15,129, spread 0 | sign-off, testbench |
+| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.170 ns | sign-off |
+| Hold slack, every mode and corner | >= 0 ns | +0.104 ns (ff_n40C_1v95) | sign-off |
+| Setup slack, `scan_clk` 40 ns (shift) | >= 0 ns | +17.13 ns | sign-off |
+| Block latency, last sample to first byte | <= 18,432 cycles, equal for every block | 15,193, spread 0 | sign-off, testbench |
 | Block interval, samples 8 cycles apart | <= 8,192 cycles | 8,192 | sign-off, testbench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.51% (9.2 mV) | sign-off |
-| Power on the workload (estimate, typical-only SRAM model) | | 151.8 mW | sign-off |
-| Synthesized cells (estimate 38,000; planned 76,000, at most 1.5 times) | | 67,412 | sign-off |
-| Utilization at the floorplan, of the area left by macros and halos | 46% | 45.94% | `runs/01-first-synthesis.rst` |
-| Die (outline at RTL freeze) | width 1.6 x height | 2,305.06 x 1,441.60 um, 3.323 mm2 | sign-off |
-| Region density at placement | <= 60% | 55.9% at most | `runs/03-placement.rst` |
-| Register clock skew (project's clock report) | <= 0.3 ns | 0.319 ns at ss (open), 0.180 tt, 0.118 ff | `runs/04-route.rst` |
-| SRAM clock pins against mean register insertion | within 0.2 ns | 0.139 ns at most | `runs/04-route.rst` |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.51% (9.1 mV) | sign-off |
+| Power on the workload (estimate, typical-only SRAM model) | | 151.1 mW | sign-off |
+| Synthesized cells (estimate 38,000; planned 76,000, at most 1.5 times) | | 67,870 | sign-off |
+| Utilization at the floorplan, of the area left by macros and halos | 46% | 45.84% | floorplan check |
+| Die | width 1.6 x height | 2,307.36 x 1,444.32 um, 3.333 mm2 | sign-off |
+| Register clock skew (project's clock report) | <= 0.3 ns | 0.245 ns at ss, 0.136 tt, 0.098 ff | `runs/07-clock-skew.rst` |
+| SRAM clock pins against mean register insertion | within 0.2 ns | 0.124 ns at most | `runs/07-clock-skew.rst` |
 | DRC, LVS, antennas, router check | clean | 0, pass, 0, 0 | sign-off |
-| Line and branch coverage | >= 90% | pass | sign-off |
-| Mutants caught (all modules / control) | 85% / 70% | 93% / 95% | sign-off, `runs/02-mutants.rst` |
+| Line and branch coverage | >= 90% | 99.3%, 97.9% | sign-off |
+| Mutants caught (all modules / control) | 85% / 70% | 93% / 90% | sign-off, `runs/06-review-cases.rst` |
+| ECO: cells added / moved | <= 150 / <= 400 | 81 / 0 | `runs/09-eco.rst` |
+| ECO: clock tree, macros, pins, outline | unchanged | unchanged | `runs/09-eco.rst` |
+| ECO: setup through the scalers, ss | >= 0 ns | +5.19 ns | `runs/09-eco.rst` |
 
-"Sign-off" is the whole `signoff run signoff/tdec.toml` on the RTL of commit
-f76b0fa and the layout built from it (`runs/05-signoff.rst`). Paths that
-touch the SRAMs are timed on their typical-only Liberty with a 10% derate, so
-those slacks and the SRAM power are estimates.
+Paths that touch the SRAMs are timed on their typical-only Liberty with a
+10% derate, so those slacks and the SRAM power are estimates.
 
 ## Status
 
-The RTL is frozen at commit f76b0fa. The whole sign-off on the layout built
-from it gives SIGNOFF PASS (`runs/05-signoff.rst`), and the scan shift
-simulation through all 16 chains, the four-state reset check and the
-floorplan check pass. The block is not signed off yet: the project's clock
-report measures a register clock spread of 0.319 ns at the slow corner
-against the 0.3 ns target, which stands open in `signoff/pending`
-(`runs/04-route.rst`), so `make signoff` fails on it. The block is one flat
-level, so timing across a hierarchy of partitions does not arise. The
-functional ECO (scaling of the inner extrinsic values by 3/4) is not made
-yet.
+The base revision is signed off: the whole sign-off gives SIGNOFF PASS on
+the layout of commit 0249507 (`runs/08-signoff.rst`), and the project's own
+checks pass on it (scan shift through all 16 chains, the four-state reset
+check, the floorplan check, the clock report and the symbol order check).
+The RTL was frozen at commit f76b0fa and changed after the freeze for the
+review cases R9 to R12 (commit 37b6ce6, `runs/06-review-cases.rst`). The
+ECO revision's layout passes the design, logic and timing checks of its
+sign-off and its own equivalence, scan and clock checks
+(`runs/09-eco.rst`). The block is one flat level, so timing across a
+hierarchy of partitions does not arise.
 
 ## Building and testing
 
@@ -61,8 +66,10 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, testbench, coverage and mutant
 checks, the flow through global placement with its checks, the equivalence
 check of that netlist against the RTL, the early sign-off checks on the
-placed design and the floorplan check. `make` rebuilds every result from the
-committed files, to GDS; `make signoff` runs the whole sign-off on it.
+placed design, the floorplan check, the unit testbenches and the symbol
+order check. `make` rebuilds every result from the committed files, to GDS,
+for both revisions; `make signoff` runs the whole sign-off of both and the
+project's own checks on them.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed with their
@@ -76,9 +83,10 @@ sky130_sram_macros.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the ECO revision's changed RTL |
 | `model/` | bit-exact reference model, transmitter and channel, vector generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | testbench vectors (`cases/`), unit testbenches, reset and scan checks |
+| `tests/` | testbench vectors (`cases/`, `cases_eco/`), unit testbenches, reset, scan and symbol order checks |
 | `flow/` | constraints by mode, layout scripts and settings, floorplan check |
 | `tools/` | tool commands, synthesis script, hooks, tool versions |
 | `signoff/` | sign-off configuration, locked limits, open items |
