@@ -6,6 +6,12 @@ timing views for the three corners, gate-level netlist, SPEF and the SDC of
 both modes. ``make views`` writes them under ``build/flow/handoff/``. The
 functional behaviour at the ports is given in :doc:`interface`.
 
+The ECO revision ``tdec_eco`` has the same ports, outline, pins, clock tree
+and macros, and its views come with ``make eco`` under
+``build/eco/handoff/``. Its timing views differ only on the paths through
+the extrinsic scalers, inside the block, so the chip's floorplan and clock
+tree serve both revisions.
+
 Placement and pins
 ------------------
 
