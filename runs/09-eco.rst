@@ -101,49 +101,60 @@ passes, so the fault fails the check, but it is not shown as a difference.
 Sign-off
 --------
 
-The run took 14 minutes and passed every check it ran::
+The whole run, ``signoff run signoff/tdec_eco.toml --record -j 8 --out
+build/signoff/tdec_eco``, on the ECO layout of commit 3aa21d1, took 51
+minutes and ended::
 
-  PASS  equiv        6 of 6 items passed, 363 s
-  PASS  slack        42 of 42 items passed, 390 s
-  PASS  frozen       5 of 5 items passed, 422 s
-  PASS  rtl          7 of 7 items passed, 826 s
-  figures: synth_cells=67510 period_ns=11.61 setup_slack_ns=0.16982 hold_slack_ns=0.10445 ...
-  SIGNOFF PARTIAL tdec_eco (not signed off): 15 passed; not run: lock, bench, coverage, mutants, ...
+  PASS  frozen       5 of 5 items passed, 740 s
+  PASS  mutants      2 of 2 items passed, 1640 s
+  PASS  lvs          236 of 236 items passed, 2530 s
+  PASS  drc          3 of 3 items passed, 2570 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tdec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-==========================  ============  ==========
-Figure                      Value         Limit
-==========================  ============  ==========
-cells_added                 81            150
-cells_moved                 0             400
-cells_removed               0             none
-cells_resized               0             none
-nets_rerouted               118           none
-setup slack, func, ss       +0.170 ns     >= 0
-hold slack, func, ff        +0.104 ns     >= 0
-==========================  ============  ==========
+==========================  ===========================  ==================
+Figure                      Value                        Limit
+==========================  ===========================  ==================
+cells_added                 81                           150
+cells_moved                 0                            400
+cells_removed, resized      0, 0                         none
+nets_rerouted               118                          none
+setup slack, func, ss       +0.170 ns                    >= 0
+hold slack, func, ff        +0.104 ns                    >= 0
+setup slack, shift, ss      +17.13 ns                    >= 0
+clock skew (sign-off)       0.263 ns                     none
+static IR drop              0.51% (9.1 mV)               <= 3%
+power on the workload       151.0 mW                     none
+DRC markers, router         0, 0                         0
+LVS                         236 of 236 items             pass
+latency, spread, interval   15,193, 0, 8,192 cycles      18,432, 0, 8,192
+coverage, lines, branches   99.0%, 97.5%                 90%
+mutants (all, control)      28 of 30, 18 of 20           85%, 70%
+==========================  ===========================  ==================
 
-A second run, ``--only frozen,goals``, judged the two goals of the
-revision: ``cells_added`` 81 (at most 150) and ``cells_moved`` 0 (at most
-400) passed. The three bench goals of the limits failed there as not
-measured, because that run had no bench.
-
+The testbench ran the revision's twelve runs from ``tests/cases_eco``, and
+gate simulation ran them on the revision's synthesis and routed netlist.
 The frozen check found no change to the ports, the clock tree, the pins,
-their order or the outline. It counts the same cells as the ECO stage's
-report and leaves fill out. The equivalence check compares the routed
-netlist with the revision's synthesis, and the RTL check with the
-revision's RTL. As in the base revision, 13 of 49,638 compare points of the
-RTL check (the equalizer's feedback sums) rest on 20,000 random cycles.
+their order or the outline against the base revision's routed DEF. It
+counts the same cells as the ECO stage's report and leaves fill out. The
+equivalence check compares the routed netlist with the revision's
+synthesis, and the RTL check with the revision's RTL. As in the base
+revision, 13 of 49,638 compare points of the RTL check (the equalizer's
+feedback sums) rest on 20,000 random cycles. The scan shift simulation
+through all 16 chains of the ECO netlist passed (``make eco-scan-check``,
+``SCAN PASS``), with the chains of the base revision.
 
 Unchecked
 ---------
 
-* The revision's bench (``tests/cases_eco``), coverage, mutants and the
-  layout checks (placement, routing, antenna, power, IR drop, DRC, LVS) were
-  left out of the sign-off runs above. The whole
-  run is still to be made.
-* The scan shift simulation and the reset check were not run on the ECO
-  netlist, so the scan chains through the kept repeaters rest on the
-  netlist's connections alone.
+* Only the training blocks of runs ``workload`` and ``training`` give
+  different bytes in the two revisions. Every data block of the twelve runs
+  decodes without error in both, so the revision's bench tells the scaling
+  apart only through those blocks (up to 218 differing bytes a run).
+* The reset check was not run on the ECO netlist.
+* The equivalence check of a faulty copy of the ECO netlist ended
+  undecided after 14 minutes rather than with a difference.
 * The views' own timing sessions give a worst setup slack of -0.032 ns at
   ss_100C_1v60 (``view_ss_100C_1v60.log``), the same figure as the base
   revision's views, against +0.170 ns from sign-off.

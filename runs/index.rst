@@ -75,6 +75,8 @@ Record                Content
 07-clock-skew         the register clock spread at the slow corner, the
                       clock balance step
 08-signoff            the whole sign-off run of the present layout
+09-eco                the ECO revision: stage, equivalence, whole
+                      sign-off run
 ====================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from

@@ -52,9 +52,9 @@ checks pass on it (scan shift through all 16 chains, the four-state reset
 check, the floorplan check, the clock report and the symbol order check).
 The RTL was frozen at commit f76b0fa and changed after the freeze for the
 review cases R9 to R12 (commit 37b6ce6, `runs/06-review-cases.rst`). The
-ECO revision's layout passes the design, logic and timing checks of its
-sign-off and its own equivalence, scan and clock checks
-(`runs/09-eco.rst`). The block is one flat level, so timing across a
+ECO revision is signed off too: its whole sign-off gives SIGNOFF PASS, with
+the clock tree, macros, pins and outline unchanged, and its equivalence,
+scan shift and clock checks pass (`runs/09-eco.rst`). The block is one flat level, so timing across a
 hierarchy of partitions does not arise.
 
 ## Building and testing
