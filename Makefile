@@ -251,7 +251,7 @@ signoff-run: views
 
 signoff: all views
 	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check \
-	  eco-signoff-run eco-equivalence eco-scan-check eco-clock-report)
+	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report)
 
 # CI, without the layout past placement
 ci-signoff:
@@ -285,7 +285,7 @@ order-check:
 # The revision is made on the base revision's routed database, in a build
 # folder of its own. Its views, GDS and clock report come from the rules
 # above, run again with BUILD set to that folder.
-.PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check
+.PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check eco-xcheck
 
 ECO_BUILD := build/eco
 
@@ -342,6 +342,11 @@ eco-clock-report: eco-views
 eco: eco-synth eco-route eco-views
 
 all: eco
+
+# four-state reset check of the revision's RTL and routed netlist
+eco-xcheck: $(ECO_BUILD)/route.odb
+	$(MAKE) --no-print-directory -f tools/verify.mk xcheck VERIFY_BUILD=$(ECO_BUILD)/verify \
+	  XCHECK_NETLIST=$(ECO_BUILD)/route.v VERIFY_RTL="$(ECO_RTL_FILES)"
 
 # scan shift through every chain of the ECO netlist, whose chains are the base's
 eco-scan-check: $(ECO_BUILD)/route.odb

@@ -143,7 +143,9 @@ synthesis, and the RTL check with the revision's RTL. As in the base
 revision, 13 of 49,638 compare points of the RTL check (the equalizer's
 feedback sums) rest on 20,000 random cycles. The scan shift simulation
 through all 16 chains of the ECO netlist passed (``make eco-scan-check``,
-``SCAN PASS``), with the chains of the base revision.
+``SCAN PASS``), with the chains of the base revision, and so did the
+four-state reset check of the revision's RTL and routed netlist (``make
+eco-xcheck``, ``XCHECK PASS`` twice).
 
 Unchecked
 ---------
@@ -152,7 +154,6 @@ Unchecked
   different bytes in the two revisions. Every data block of the twelve runs
   decodes without error in both, so the revision's bench tells the scaling
   apart only through those blocks (up to 218 differing bytes a run).
-* The reset check was not run on the ECO netlist.
 * The equivalence check of a faulty copy of the ECO netlist ended
   undecided after 14 minutes rather than with a difference.
 * The views' own timing sessions give a worst setup slack of -0.032 ns at
