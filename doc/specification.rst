@@ -57,7 +57,7 @@ Name                   Value    Meaning
 ``FB_TAPS``            48       feedback taps (parameter, 48 to 96 in steps of 8)
 ``CURSOR``             10       feedforward tap that holds the cursor
 ``SLOT_DELAY`` (D)     192      cycles from a block's last sample to its slot 0
-``SLOT_LENGTHS``       1,638, 1,638, 1,638, 1,639, 1,639, repeated for slots 5 to 9
+``SLOT_LENGTHS``       8,192    slots 0 to 4: 1,638, 1,638, 1,638, 1,639 and 1,639 cycles, repeated for slots 5 to 9
 ``BYTE_DELAY`` (P)     256      cycles from the start of slot 9 to the first data byte
 ``LATENCY``            15,193   D + slots 0 to 8 (14,745) + P
 ``MIN_GAP``            7        fewest cycles between two accepted samples
@@ -444,11 +444,12 @@ The reference model decodes blocks at rate 1/2 on a multipath channel (taps
 after one training block, with six data blocks per point. Five iterations
 correct every block from 12 dB on, where one symbol in 2.4 is sliced wrongly
 and the uncoded bit error rate is 0.21. The table was made by
-``python3 model/performance.py`` at commit ff5e3af.
+``python3 model/performance.py`` at commit ff5e3af. Its columns give the
+bit error rate after each iteration and the blocks left with errors after
+the fifth.
 
 ======  ======  ===========  ========  ========  ========  ========  ========  ===========
-SNR dB  SER     uncoded BER  iter 1    iter 2    iter 3    iter 4    iter 5    blocks with
-                                                                              errors
+SNR dB  SER     uncoded BER  iter 1    iter 2    iter 3    iter 4    iter 5    failed
 ======  ======  ===========  ========  ========  ========  ========  ========  ===========
 10      0.503   0.255        0.145     0.089     0.075     0.051     0.038     5 of 6
 11      0.462   0.236        0.100     0.032     0.013     0.0047    0.0028    3 of 6
@@ -729,12 +730,14 @@ SNR dB  iter 5 BER, base    iter 5 BER, ECO     blocks with errors,
 10      0.038               0.025               5 and 5 of 6
 11      0.0028              0.00016             3 and 1 of 6
 12      0                   0                   0 and 0 of 6
-======  ==================  ==================  ================== The revision's RTL is the base RTL with the inner SISO
-taken from ``eco/rtl/``, where the scaler module ``tdec_extrinsic_scale``
-drives ``wr_ext2`` and ``wr_ext1``. The ECO revision is made on
-the base revision's routed layout: the clock tree, the macros and the pins
-stay as they are, at most 150 cells are added and at most 400 moved, and no
-register is added.
+======  ==================  ==================  ==================
+
+The revision's RTL is the base RTL with the inner SISO taken from
+``eco/rtl/``, where the scaler module ``tdec_extrinsic_scale`` drives
+``wr_ext2`` and ``wr_ext1``. The ECO revision is made on the base revision's
+routed layout: the clock tree, the macros and the pins stay as they are, at
+most 150 cells are added and at most 400 moved (fill cells not counted), and
+no register is added.
 
 RTL freeze
 ----------

@@ -147,7 +147,9 @@ def case_workload():
 
 
 def case_rate4():
-    run = Run('rate4', MILD, 14.0, 12)
+    # at 6 dB blocks 1 and 3 keep bit errors after five iterations, and the ECO revision's
+    # scaled extrinsic values decide some of their bits differently
+    run = Run('rate4', MILD, 6.0, 12)
     run.configure(TAG_OUTER_RATE, 1)
     for _ in range(4):
         run.block()
