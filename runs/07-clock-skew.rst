@@ -1,5 +1,5 @@
 Register clock spread at the slow corner
-=======================================
+========================================
 
 The clock report missed its register spread target of 0.3 ns at
 ss_100C_1v60 on the layout of the frozen RTL (0.319 ns, Clock tree, routing

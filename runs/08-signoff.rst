@@ -59,3 +59,9 @@ What the run left out or estimated, from its notes:
 * Power counts no glitches, and DRC did not check density.
 * Four mutants survived, each shown unobservable by reading the RTL, not by
   the command's proof (06-review-cases and 02-mutants).
+
+After this run, run ``rate4`` was moved from 14 to 6 dB (commit 6e41d8b),
+so that its data bytes differ between the revisions. The bench, coverage,
+mutants and gate simulation of both revisions were run again on it with
+``--only`` and passed, with the same four mutant survivors. The other
+checks do not read the case files and were not run again.

@@ -162,3 +162,9 @@ Unchecked
 * The ECO stage repairs slew and capacitance but not timing. No setup or
   hold repair was needed on this layout, and a later ECO on a tighter path
   would need one.
+
+After this run, run ``rate4`` was moved from 14 to 6 dB (commit 6e41d8b),
+so that its data bytes differ between the revisions. The bench, coverage,
+mutants and gate simulation of both revisions were run again on it with
+``--only`` and passed, with the same four mutant survivors. The other
+checks do not read the case files and were not run again.
