@@ -19,7 +19,7 @@ layout_run = FLOW_BUILD=$(BUILD) LAYOUT_HOOKS=tools/hooks \
 # The scan outputs exist only in the netlist, so they are removed from the
 # reference and turned into inner wires in a copy of the netlist.
 equiv_reference = $(SYNTH_TOOL) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIB) \
-  --remove-port scan_out -o $(1) $(RTL_FILES)
+  --remove-port scan_out -o $(1) $(or $(2),$(RTL_FILES))
 equiv_candidate = perl -0pe 's/,\s*scan_out\s*\)/)/; s/,\s*scan_out\s*,/,/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' $(1) > $(2)
 equiv_job = printf '%s\n' \
   "input_paths:" \
@@ -39,6 +39,31 @@ equiv_job = printf '%s\n' \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQUIV_WALL)" > $(1)/job.yaml
 equiv_run = (cd $(1) && $(EQUIV_TOOL) --config job.yaml)
+
+# a lone module without clocks against its RTL: top, output, sources
+equiv_module_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(LIB_SLOW) -o $(2) $(3)
+equiv_module_job = printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: ['in/cells.lib']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log" \
+  "threads: 2" \
+  "budget_wall_s: $(EQUIV_WALL)" > $(1)/job.yaml
+
+# the verdict of the report in folder $(1), from exit code $(2), against the
+# one expected: different, equivalent or not-equivalent
+equiv_difference = python3 tools/equiv_difference.py $(1)/report.json --exit $(2) --expect $(3) --label $(4)
+
+# the recursion result from the checker's report in folder $(1)
+recursion_result = python3 tools/recursion_result.py --report $(1)/report.json \
+  --reference $(1)/in/ref.v --candidate $(1)/in/net.v
 
 # simulation
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
