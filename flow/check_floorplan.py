@@ -132,12 +132,15 @@ def find_named(boxes, name):
     return found[0] if len(found) == 1 else None
 
 
-def check_floorplan(design, settings, sizes, check):
+def check_floorplan(design, settings, sizes, check, die_area_limit):
     die_width = design.die[2] / design.dbu
     die_height = design.die[3] / design.dbu
     aspect = float(settings["aspect"])
     check.verdict("die aspect", abs(die_width / die_height - aspect) < 0.01 * aspect,
                   f"{die_width:.2f} x {die_height:.2f} um")
+    if die_area_limit is not None:
+        check.verdict("die area", die_width * die_height <= die_area_limit,
+                      f"{die_width * die_height:,.0f} um2, limit {die_area_limit:,.0f} um2")
 
     # the rows give the outline of the core
     xs = [int(r[3]) / design.dbu for r in design.rows]
@@ -351,12 +354,13 @@ def main():
     parser.add_argument("floorplan_def")
     parser.add_argument("placed_def")
     parser.add_argument("settings")
+    parser.add_argument("--die-area-limit", type=float, help="largest die area in um2")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     sizes = read_lef_sizes([settings["cell_lef"], settings["sram_lef"]])
     check = Checker()
     floorplan = Def(args.floorplan_def)
-    boxes = check_floorplan(floorplan, settings, sizes, check)
+    boxes = check_floorplan(floorplan, settings, sizes, check, args.die_area_limit)
     placed = Def(args.placed_def)
     boxes = macro_boxes(placed, sizes, settings["macro_master"])
     check_macros(placed, settings, sizes, boxes, check)
