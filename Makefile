@@ -23,10 +23,11 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/cut_resistance.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan FORCE
-.PHONY: views clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures unit
+.PHONY: views view-slack clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures unit
+.PHONY: recursion-run recursion-equivalence recursion-equivalence-fault
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -161,8 +162,12 @@ equivalence: $(BUILD)/scan_stitch.odb
 	@$(call logged,$(call equiv_run,$(EQUIV_DIR)),equivalence)
 	@tail -1 $(BUILD)/logs/equivalence.log
 
+# the specification's limit on the outline, in um2
+DIE_AREA_LIMIT := 3333000
+
 check-floorplan: $(BUILD)/place.odb
-	FLOW_BUILD=$(BUILD) python3 flow/check_floorplan.py $(BUILD)/floorplan.def $(BUILD)/place.def flow/settings.tcl
+	FLOW_BUILD=$(BUILD) python3 flow/check_floorplan.py $(BUILD)/floorplan.def $(BUILD)/place.def flow/settings.tcl \
+	  --die-area-limit $(DIE_AREA_LIMIT)
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff-early
@@ -173,7 +178,8 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SDC := $(BUILD)/abstract/$(TOP)_views.sdc
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
   $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+  $(HANDOFF)/recursion_equivalence.txt
 
 # The timing views are written without the ports' driving cell, which the
 # model would otherwise count into every arc of the block.
@@ -182,9 +188,34 @@ $(VIEW_SDC): $(SDC_FUNC)
 	grep -q '^set_driving_cell .*-lib_cell' $<
 	grep -v '^set_driving_cell .*-lib_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(BUILD)/route.odb $(VIEW_SDC) flow/view_timing.tcl
+# The parasitics are extracted by OpenROAD from the routed DEF, as sign-off
+# extracts them.
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/route.odb flow/view_spef.tcl flow/cut_resistance.tcl $(SRAM_LEF)
 	mkdir -p $(HANDOFF)
-	@$(call logged,VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_timing.tcl),view_$*)
+	@$(call logged,FLOW_BUILD=$(BUILD) VIEW_CORNER=$* VIEW_DEF=$(BUILD)/route.def VIEW_DIR=$(HANDOFF) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/view_spef.tcl,view_spef_$*)
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(VIEW_SDC) flow/view_timing.tcl
+	@$(call logged,VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_timing.tcl),view_$*)
+
+# the shift mode timed on the same parasitics, for its report alone
+$(BUILD)/reports/view_shift_%.rpt: $(HANDOFF)/$(TOP)_%.spef $(SDC_SHIFT) flow/view_timing.tcl
+	@$(call logged,VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_timing.tcl),view_shift_$*)
+
+# the last stage's own report: route, or eco in the ECO revision's folder
+ROUTED_STAGE_REPORT = $(firstword $(wildcard $(BUILD)/reports/eco.corners.rpt) $(BUILD)/reports/route.corners.rpt)
+
+VIEW_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/view_shift_$(corner).rpt)
+
+$(BUILD)/reports/route.shift.corners.rpt: $(BUILD)/route.odb flow/route_shift.tcl $(SDC_SHIFT)
+	@$(call logged,$(call layout_run,flow/route_shift.tcl),route_shift)
+
+# worst slack of the views' own timing, by mode and corner
+view-slack: $(HANDOFF)/SHA256SUMS $(VIEW_REPORTS) $(BUILD)/reports/route.shift.corners.rpt
+	@echo "routed stage, func"; cat $(ROUTED_STAGE_REPORT)
+	@echo "routed stage, shift"; cat $(BUILD)/reports/route.shift.corners.rpt
+	@echo "views"
+	@cat $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/view_$(mode)_$(corner).rpt)) | awk 'NR == 1 || $$1 != "mode"'
 
 $(HANDOFF)/$(TOP).lef: $(BUILD)/route.odb flow/view_lef.tcl
 	mkdir -p $(HANDOFF)
@@ -198,14 +229,131 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/route.odb
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/route.v $@
 
-$(HANDOFF)/$(TOP)_%.sdc: flow/constraints/$(TOP)_%.sdc
+# The hand-off constraints name the register that the sign-off tool's helper
+# takes for the mean clock arrival, and so read without that tool.
+VIEW_CORNER_NAMES := ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95
+
+$(HANDOFF)/$(TOP)_%.sdc: flow/constraints/$(TOP)_%.sdc flow/view_sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+	@$(call logged,VIEW_DIR=$(HANDOFF) VIEW_CORNERS="$(VIEW_CORNER_NAMES)" VIEW_SDC_IN=$< VIEW_SDC_OUT=$@ $(call layout_run,flow/view_sdc.tcl),view_sdc_$*)
+	@tail -1 $(BUILD)/logs/view_sdc_$*.log
+
+# recursions against their copies at the RTL freeze, on the revision's RTL
+# and on the routed netlist, whose reference takes the frozen copies
+RECURSION_COMMIT := f76b0fa
+RECURSION_MODULES := tdec_inner_acs tdec_outer_acs
+RECURSION_FROZEN ?= tests/recursion/frozen
+RECURSION_BUILD ?= build/recursion/$(notdir $(BUILD))
+RECURSION_THREADS := 6
+RECURSION_INPUTS := tests/recursion/rtl_proof.sh tests/recursion/registers.txt tools/recursion_result.py
+RECURSION_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(RECURSION_MODULES:=.sv)),$(RECURSION_FROZEN)/$(notdir $(file)),$(file)))
+
+# The check runs on the netlist as it lies and makes nothing of the layout.
+# Every step runs, so that the result file records each failure.
+recursion-run: override THREADS := $(RECURSION_THREADS)
+recursion-run:
+	@rm -rf $(RECURSION_BUILD)
+	@mkdir -p $(RECURSION_BUILD)/equivalence/in
+	@bash tests/recursion/rtl_proof.sh $(RECURSION_BUILD)/rtl $(RECURSION_FROZEN) $(RTL_FILES) > $(RECURSION_BUILD)/rtl_proofs.txt; \
+	  echo $$? > $(RECURSION_BUILD)/rtl_proofs.status; cat $(RECURSION_BUILD)/rtl_proofs.txt
+	@dir=$$(realpath $(RECURSION_BUILD))/equivalence; \
+	  test -f $(BUILD)/route.v || echo "recursion: no netlist $(BUILD)/route.v"; \
+	  test -d $(BUILD)/synth/stages || echo "recursion: no synthesis stages in $(BUILD)/synth"; \
+	  cp $(LIB_SLOW) $$dir/in/cells.lib && cp $(SRAM_LIB) $$dir/in/sram.lib && \
+	  cp -r $(BUILD)/synth/stages $$dir/in/stages && \
+	  $(call equiv_reference,$$dir/in/ref.v,$(RECURSION_FILES)) > $(RECURSION_BUILD)/reference.log 2>&1 && \
+	  $(call equiv_candidate,$(BUILD)/route.v,$$dir/in/net.v) && \
+	  $(call equiv_job,$$dir) && \
+	  $(call equiv_run,$$dir) > $(RECURSION_BUILD)/equivalence.log 2>&1; \
+	  echo $$? > $(RECURSION_BUILD)/equivalence.status; tail -1 $(RECURSION_BUILD)/equivalence.log
+	@$(call recursion_result,$$(realpath $(RECURSION_BUILD))/equivalence) \
+	  --revision "$(TOP), $(if $(filter $(ECO_BUILD),$(BUILD)),ECO,base) revision" \
+	  --commit $(RECURSION_COMMIT) --frozen $(RECURSION_FROZEN) --registers tests/recursion/registers.txt \
+	  --rtl-proofs $(RECURSION_BUILD)/rtl_proofs.txt --rtl-status $$(cat $(RECURSION_BUILD)/rtl_proofs.status) \
+	  --reference-files "$(RECURSION_FILES)" --netlist $(BUILD)/route.v --exit $$(cat $(RECURSION_BUILD)/equivalence.status) \
+	  -o $(RECURSION_BUILD)/recursion_equivalence.txt; status=$$?; \
+	  sed -n '/^Netlist proof/,$$p' $(RECURSION_BUILD)/recursion_equivalence.txt; exit $$status
+
+$(HANDOFF)/recursion_equivalence.txt: $(BUILD)/route.odb $(RTL_FILES) $(addprefix $(RECURSION_FROZEN)/,$(RECURSION_MODULES:=.sv)) $(RECURSION_INPUTS)
+	@$(MAKE) --no-print-directory recursion-run
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(RECURSION_BUILD)/recursion_equivalence.txt $@
+
+recursion-equivalence: $(BUILD)/route.odb
+	@$(MAKE) --no-print-directory recursion-run
+	mkdir -p $(HANDOFF)
+	cp $(RECURSION_BUILD)/recursion_equivalence.txt $(HANDOFF)/recursion_equivalence.txt
+
+# A copy of the frozen recursions with one operand changed must fail the
+# check with a difference in the RTL proof. The netlist proof must not pass
+# on it, and its verdict is shown: the checker has ended undecided on it
+# rather than with a difference (Tools, section Equivalence).
+RECURSION_FAULT_BUILD := build/recursion/fault
+RECURSION_FAULT_MODULE := tdec_inner_acs
+RECURSION_FAULT_EDIT := s/assign ge13 = candidate\[1\]/assign ge13 = candidate[2]/
+
+recursion-equivalence-fault: $(BUILD)/route.odb
+	rm -rf $(RECURSION_FAULT_BUILD)
+	mkdir -p $(RECURSION_FAULT_BUILD)/frozen
+	cp $(addprefix $(RECURSION_FROZEN)/,$(RECURSION_MODULES:=.sv)) $(RECURSION_FAULT_BUILD)/frozen/
+	sed '$(RECURSION_FAULT_EDIT)' $(RECURSION_FROZEN)/$(RECURSION_FAULT_MODULE).sv > $(RECURSION_FAULT_BUILD)/frozen/$(RECURSION_FAULT_MODULE).sv
+	@diff $(RECURSION_FROZEN)/$(RECURSION_FAULT_MODULE).sv $(RECURSION_FAULT_BUILD)/frozen/$(RECURSION_FAULT_MODULE).sv; \
+	  test "$$(diff $(RECURSION_FROZEN)/$(RECURSION_FAULT_MODULE).sv $(RECURSION_FAULT_BUILD)/frozen/$(RECURSION_FAULT_MODULE).sv | grep -c '^>')" -eq 1 || \
+	  { echo "recursion fault: the edit changed no line or several"; exit 1; }
+	@$(MAKE) --no-print-directory recursion-run RECURSION_FROZEN=$(RECURSION_FAULT_BUILD)/frozen RECURSION_BUILD=$(RECURSION_FAULT_BUILD)/run; \
+	  status=$$?; result=$(RECURSION_FAULT_BUILD)/run/recursion_equivalence.txt; echo "recursion check on the fault: exit $$status"; \
+	  failed=0; \
+	  test $$status -ne 0 && test "$$(tail -1 $$result)" = "RECURSION FAIL" || { echo "FAULT MISSED: the check passed"; failed=1; }; \
+	  grep -q '^$(RECURSION_FAULT_MODULE) .* DIFFERENT ' $$result || { echo "FAULT MISSED: no difference in the RTL proof"; failed=1; }; \
+	  grep '^checker verdict: ' $$result; \
+	  if grep -q '^checker verdict: EQUIVALENT' $$result; then echo "FAULT MISSED: the netlist proof passed"; failed=1; \
+	  elif grep -q '^checker verdict: NOT-EQUIVALENT' $$result; then echo "netlist proof: a difference"; \
+	  else echo "netlist proof: no difference shown, the checker did not decide"; fi; \
+	  test $$failed -eq 0 && echo "FAULT FOUND: $(RECURSION_FAULT_MODULE) differs in the RTL proof, and the check fails"
 
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 
-views: $(HANDOFF)/SHA256SUMS
+views: $(HANDOFF)/SHA256SUMS view-slack
+
+# The hand-off set is opened as it lies, without making any of it, so that
+# a missing or stale file shows as a miss.
+handoff_check = $(PYTHON) flow/handoff_check.py $(1) $(notdir $(HANDOFF_FILES)) --top $(TOP) \
+  --corners "$(VIEW_CORNERS)" --lyt $(PLATFORM)/sky130hd.lyt --tech-lef $(TECH_LEF)
+
+.PHONY: handoff-check handoff-check-demo
+handoff-check:
+	@$(call handoff_check,$(HANDOFF))
+
+# a copy of the set with one LEF pin moved 5 um north and one net dropped
+# from a SPEF must fail with exit 1, and with a Liberty line garbled as well
+# with exit 2
+HANDOFF_DEMO := build/handoff-demo
+DEMO_PIN := in_valid
+DEMO_SPEF := $(TOP)_tt_025C_1v80.spef
+DEMO_LIB := $(TOP)_ff_n40C_1v95.lib
+
+handoff-check-demo:
+	@for file in $(notdir $(HANDOFF_FILES)); do \
+	  test -s $(HANDOFF)/$$file || { echo "$(HANDOFF)/$$file is missing: run make views first"; exit 1; }; done
+	rm -rf $(HANDOFF_DEMO)
+	mkdir -p $(HANDOFF_DEMO)
+	for file in $(notdir $(HANDOFF_FILES)); do ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_DEMO)/$$file; done
+	rm $(HANDOFF_DEMO)/$(TOP).lef $(HANDOFF_DEMO)/$(DEMO_SPEF)
+	awk '$$0 == "  PIN $(DEMO_PIN)" {pin = 1} pin && $$1 == "RECT" {$$3 += 5; $$5 += 5; pin = 0} {print}' \
+	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_DEMO)/$(TOP).lef
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+	  $(HANDOFF)/$(DEMO_SPEF) > $(HANDOFF_DEMO)/$(DEMO_SPEF)
+	cd $(HANDOFF_DEMO) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	@$(call handoff_check,$(HANDOFF_DEMO)) > $(HANDOFF_DEMO)/moved.log; status=$$?; \
+	  grep -E '^  (MISS|ERROR)|^HANDOFF' $(HANDOFF_DEMO)/moved.log; echo "exit $$status"; \
+	  test $$status -eq 1 && grep -q '^  MISS   pin $(DEMO_PIN) ' $(HANDOFF_DEMO)/moved.log && \
+	  grep -q '^  MISS   SPEF tt_025C_1v80 nets ' $(HANDOFF_DEMO)/moved.log
+	rm $(HANDOFF_DEMO)/$(DEMO_LIB)
+	sed '20s/.*/  this line is no Liberty/' $(HANDOFF)/$(DEMO_LIB) > $(HANDOFF_DEMO)/$(DEMO_LIB)
+	cd $(HANDOFF_DEMO) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	@$(call handoff_check,$(HANDOFF_DEMO)) > $(HANDOFF_DEMO)/garbled.log; status=$$?; \
+	  grep -E '^  ERROR|^HANDOFF' $(HANDOFF_DEMO)/garbled.log; echo "exit $$status"; \
+	  test $$status -eq 2 && grep -q '^  ERROR  Liberty ff_n40C_1v95 ' $(HANDOFF_DEMO)/garbled.log
 
 # clock arrivals at every corner, on the extracted parasitics of the views
 CLOCK_CORNERS := $(VIEW_CORNERS)
@@ -250,8 +398,8 @@ signoff-run: views
 	@tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff: all views
-	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check \
-	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report)
+	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check handoff-check \
+	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check)
 
 # CI, without the layout past placement
 ci-signoff:
@@ -285,7 +433,8 @@ order-check:
 # The revision is made on the base revision's routed database, in a build
 # folder of its own. Its views, GDS and clock report come from the rules
 # above, run again with BUILD set to that folder.
-.PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check eco-xcheck
+.PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check eco-xcheck eco-handoff-check
+.PHONY: eco-recursion-equivalence eco-equivalence-fault
 
 ECO_BUILD := build/eco
 
@@ -339,6 +488,9 @@ eco-views: $(ECO_BUILD)/route.odb
 eco-clock-report: eco-views
 	@$(eco_make) clock-report
 
+eco-handoff-check:
+	@$(eco_make) handoff-check
+
 eco: eco-synth eco-route eco-views
 
 all: eco
@@ -371,6 +523,61 @@ eco-equivalence: $(ECO_BUILD)/route.odb
 	$(call equiv_job,$(ECO_EQUIV_DIR))
 	@$(call logged,$(call equiv_run,$(ECO_EQUIV_DIR)),equivalence)
 	@tail -1 $(ECO_BUILD)/logs/equivalence.log
+
+# the recursions against their frozen copies on the revision's RTL and netlist
+eco-recursion-equivalence: $(ECO_BUILD)/route.odb
+	@$(eco_make) recursion-equivalence
+
+# A copy of the routed ECO netlist with one scaler output bit inverted must
+# give a difference. The job of eco-equivalence ended undecided on such a
+# copy, so the scaler's cells are also cut out of the netlist and checked
+# against the scaler's RTL alone, first in the delivered netlist, where they
+# must pass, and then in the faulty copy, where they must differ.
+ECO_FAULT_BUILD := build/eco_fault
+ECO_FAULT_SCALER := u_inner_siso.u_scale2
+ECO_FAULT_NET := $(ECO_FAULT_SCALER).scaled[0]
+ECO_FAULT_WHOLE ?= 1
+ECO_SITES := u_inner_siso.u_scale2:u_inner_siso.u_llr.ext2 u_inner_siso.u_scale1:u_inner_siso.u_llr.ext1
+
+eco_site = python3 tests/eco/site_netlist.py $(1) $(2) --liberty $(LIB_SLOW) --scaler $(3) --register $(4) \
+  --module $(ECO_SCALE_TOP) --input extrinsic --output scaled
+
+# site check: netlist, scaler, register, folder, expected verdict, label
+eco_site_check = mkdir -p $(4)/in && dir=$$(realpath $(4)) && cp $(LIB_SLOW) $$dir/in/cells.lib && \
+  $(call eco_site,$(1),$$dir/in/net.v,$(2),$(3)) && \
+  $(call equiv_module_reference,$(ECO_SCALE_TOP),$$dir/in/ref.v,eco/rtl/$(ECO_SCALE_TOP).sv) > $(4)/reference.log 2>&1 && \
+  $(call equiv_module_job,$$dir,$(ECO_SCALE_TOP)) && \
+  { $(call equiv_run,$$dir) > $(4)/equivalence.log 2>&1; $(call equiv_difference,$$dir,$$?,$(5),"$(6)"); }
+
+eco-equivalence-fault: BUILD := $(ECO_BUILD)
+eco-equivalence-fault: THREADS := $(ECO_THREADS)
+eco-equivalence-fault: RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence-fault: $(ECO_BUILD)/route.odb
+	test -d $(ECO_BUILD)/synth/stages || { echo "run make eco-synth first"; exit 1; }
+	rm -rf $(ECO_FAULT_BUILD)
+	mkdir -p $(ECO_FAULT_BUILD)/equivalence/in
+	python3 tests/eco/invert_net.py $(ECO_BUILD)/route.v '$(ECO_FAULT_NET)' $(ECO_FAULT_BUILD)/route.v --liberty $(LIB_SLOW)
+	@failed=0; \
+	for site in $(ECO_SITES); do \
+	  scaler=$${site%%:*}; register=$${site#*:}; \
+	  $(call eco_site_check,$(ECO_BUILD)/route.v,$$scaler,$$register,$(ECO_FAULT_BUILD)/site/$$scaler,equivalent,$$scaler) || failed=1; \
+	done; \
+	site=$$(echo " $(ECO_SITES) " | grep -o ' $(ECO_FAULT_SCALER):[^ ]*' | cut -d: -f2); \
+	$(call eco_site_check,$(ECO_FAULT_BUILD)/route.v,$(ECO_FAULT_SCALER),$$site,$(ECO_FAULT_BUILD)/site/fault,different,$(ECO_FAULT_SCALER) in the faulty copy) || \
+	  { echo "FAULT MISSED: no difference at $(ECO_FAULT_SCALER)"; failed=1; }; \
+	if [ "$(ECO_FAULT_WHOLE)" = 1 ]; then \
+	  dir=$$(realpath $(ECO_FAULT_BUILD))/equivalence; \
+	  cp $(LIB_SLOW) $$dir/in/cells.lib && cp $(ECO_BUILD)/views/sram.lib $$dir/in/sram.lib && \
+	  cp -r $(ECO_BUILD)/synth/stages $$dir/in/stages && \
+	  $(call equiv_reference,$$dir/in/ref.v) > $(ECO_FAULT_BUILD)/reference.log 2>&1 && \
+	  $(call equiv_candidate,$(ECO_FAULT_BUILD)/route.v,$$dir/in/net.v) && \
+	  $(call equiv_job,$$dir) && \
+	  { $(call equiv_run,$$dir) > $(ECO_FAULT_BUILD)/equivalence.log 2>&1; $(call equiv_difference,$$dir,$$?,not-equivalent,whole); } || \
+	  { echo "FAULT MISSED: the whole netlist passed or did not run"; failed=1; }; \
+	else \
+	  echo "whole: not run (ECO_FAULT_WHOLE=$(ECO_FAULT_WHOLE))"; \
+	fi; \
+	test $$failed -eq 0 && echo "FAULT FOUND: $(ECO_FAULT_NET)"
 
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 

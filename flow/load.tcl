@@ -22,6 +22,8 @@ if {[info exists stage_input]} {
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+source flow/cut_resistance.tcl
+
 # a step that only some routers offer comes from a hook of the tool, if any
 proc run_hook {name} {
   if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {

@@ -198,7 +198,8 @@ proc report_stage {stage {placed 0} {parasitics placement}} {
   } elseif {$parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
   } elseif {$parasitics eq "routed"} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set_cut_resistances
+    extract_parasitics -ext_model_file $::routed_rc_rules
     write_spef $::build/$stage.spef
     read_spef $::build/$stage.spef
   }

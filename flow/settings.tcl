@@ -107,6 +107,18 @@ set route_bottom_layer met1
 set route_top_layer met4
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 set antenna_diode sky130_fd_sc_hd__diode_2
+# extraction rules by corner, the kit's, as sign-off takes them
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create \
+  ss $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
+  tt $rc_rules_dir/rules.openrcx.sky130A.nom.calibre \
+  ff $rc_rules_dir/rules.openrcx.sky130A.min.calibre]
+# The router's own extractor gives about a fifth more net capacitance than
+# sign-off's on these rules, so the routed stages repair on it with the slow
+# corner's rules and keep that as margin.
+set routed_rc_rules [dict get $rc_rules $slow_corner]
+# the platform's technology LEF gives the cuts no resistance
+set cut_resistance_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set antenna_margin 30
 set route_seed 1
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
