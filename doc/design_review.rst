@@ -169,3 +169,33 @@ settles them, and the design was changed where it failed.
        block's slot 9.
      - Testbench runs ``tailgap`` (boundary at 14,744 and 14,745 cycles) and
        ``jitter`` (a good block after one discarded for spacing).
+
+A review of the signed-off layout and its hand-off views gave the finding
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - On the same layout and paths, the worst setup slack at
+       ss_100C_1v60 was +0.034 ns in the route stage's report, -0.032 ns
+       in the hand-off views' own timing session (both revisions) and
+       +0.170 ns by sign-off. An integrator timing the block from the
+       delivered SPEF saw a failing path. The router's own extractor gives
+       22% more ground capacitance than OpenRCX, which sign-off runs, on
+       the same kit rules.
+     - high
+     - The views' SPEF is extracted by OpenRCX from the routed DEF with the
+       corner's kit rules and cut resistances, as sign-off extracts it. The
+       routed stages repair on the kit's maximum rules and cut resistances
+       and keep their heavier extraction as margin. The shift mode is
+       reported at the route stage and in the views.
+     - ``make views`` and ``make eco``, which print every mode and corner
+       of the routed stage and the views, and the sign-off runs; record
+       Timing correlation between the route stage, the views and sign-off.

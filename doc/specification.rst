@@ -619,18 +619,92 @@ Size
 ----
 
 The block is one flat level, so timing across a hierarchy of hardened
-partitions does not arise. The synthesis of the frozen RTL, at ``FB_TAPS``
-48, gave 67,419 cells: inner SISO 30,683, outer SISO 19,739, equalizer
-10,200, byte packer 5,379, scheduler 723, interleaver 377, ingress 233, and
-the rest in wrappers and the top. With the changes of R9 to R12 (commit
-37b6ce6) it gives 67,877: inner SISO 30,630, outer SISO 20,180, equalizer
-10,252, byte packer 5,341, scheduler 686, interleaver 374, ingress 329. The
-ingress gained the flush timer, and the other units moved by the synthesis
-of the flat netlist alone. The SISOs, the equalizer and the byte
-packer came out above their planned counts, mostly in window storage and
-the LLR trees, so the smallest accepted feedback length was chosen, and the
-count still stands well above the estimate of 38,000 (review finding R6).
-Neither function nor window length was cut to reach it.
+partitions does not arise.
+
+The planned size is 76,000 cells. It is the setting of the sign-off's size
+check, which accepts a synthesized count of up to 1.5 times the setting
+(114,000). The requirements' estimate of 38,000 cells for the whole block
+did not count window storage (review finding R6), and the units of this
+specification do not fit in it.
+
+The figures below come from the synthesis of the present RTL with
+``FB_TAPS`` 48, the netlist of the present layout (sha256 ``f06b680d...``,
+Register clock spread at the slow corner). Cells are counted by unit in
+``reports/synth_units.rpt``, which the floorplan stage writes from the
+synthesized netlist before any cell is added (``report_unit_cells``).
+Registers are counted from the synthesis's register list
+``synth/registers.tsv``, and adders from its cell list
+``synth/cell_usage.rpt``.
+
+==================  ==========  ==========  ==========================================
+Unit                Cells       Registers   Largest register groups
+==================  ==========  ==========  ==========================================
+inner SISO          30,630      7,122       forward metric window 3,072, input
+                                            history 1,408, LLR tree 1,256
+outer SISO          20,180      4,774       input rows 2,048, forward metric
+                                            window 1,536
+equalizer           10,252      2,990       coefficients 1,152, sample and decision
+                                            lines 404
+byte packer         5,341       1,068       byte store 1,024
+scheduler           686         203
+interleaver         374         146
+ingress             329         110
+SRAM wrappers       57          50          read data flops (the seven macros
+                                            count as cells)
+top, reset          28          2           reset synchronizer
+total               67,877      16,465
+==================  ==========  ==========  ==========================================
+
+The sign-off's size check counts the same netlist without the seven macros,
+67,870 cells (Whole sign-off of the present layout). The plan of 76,000
+leaves 8,123 cells, 12% of the synthesized count, above it. The
+architecture's count before any RTL was 48,000, and the frozen RTL gave
+67,419 cells (Synthesis and the feedback length). The changes of review
+cases R9 to R12 added the ingress's flush timer, and the other units moved
+by the synthesis of the flat netlist alone.
+
+The equalizer, the inner SISO and the outer SISO alone come to 61,062 cells
+and 14,886 registers, 23,062 cells above the estimate for the whole block.
+
+* Equalizer. With 24 feedforward and 48 feedback taps it holds 72
+  coefficients of 16 bits (1,152 registers, ``u_feedforward.ring`` 384 and
+  ``u_feedback.ring`` 768), a line of 26 samples of 10 bits (260) and a
+  line of 48 decisions of 3 bits (144). In each clock of a symbol it
+  multiplies 3 coefficients by samples (16 by 10 bits) and 6 coefficients by
+  decisions (16 bits by a level of -7 to 7), and updates the same 9
+  coefficients, each by a product of the 10-bit error and its sample or
+  decision, rounded and added with saturation to 16 bits. That takes 12
+  multipliers (3 of 16 by 10 bits for the samples, 6 of 16 bits by a
+  level, 3 of the error by a sample), the feedback updates' products picked
+  from e, 3 e, 5 e and 7 e, 9 saturating 16-bit adders, and two adder trees
+  of 6 terms with their accumulators. Synthesis maps them to 665 full
+  adders and 716 XOR cells among the 10,252. Every step of 8 feedback taps
+  adds one lane, that is 128 coefficient bits, 24 decision bits, a product,
+  an update and a saturating adder, and 48 is the smallest accepted
+  length.
+* Inner SISO. It runs the forward, backward and warm-up recursions in the
+  same step, each over 8 states with 4 branches, so 96 additions of 12 bits
+  and 24 maxima of four a step, and forms the 32 branch sums of the
+  outputs and their four maxima of 16 for the two bits. It keeps one window
+  of forward metrics (32 steps of 8 states of 12 bits, 3,072 registers in
+  ``alpha_entry``) and 64 input words of 22 bits (1,408 in ``history``).
+  The window registers load through an enable (``$_DFFE_PP_`` in the
+  register list), which the allowed cells build from a flop and a
+  multiplexer, and every step reads 96 of the 3,072 window bits. Synthesis
+  gives 1,470 full adders and 6,904 AND-OR and multiplexer cells among the
+  30,630.
+* Outer SISO. Its recursions run over 4 states with 2 branches and the
+  correction table, but its input rows keep four a priori values of 8 bits
+  for each step of two windows (2,048 registers in ``g_store``), and its
+  window of forward metrics holds 32 steps of 4 states of 12 bits (1,536
+  in ``g_alpha``). It forms the a posteriori values of the four code bits
+  and the information bit.
+
+The window storage of the two SISOs and the taps and lines of the
+equalizer hold 9,620 registers, a quarter of the estimate, before any
+arithmetic. Reaching 38,000 would take shorter windows, fewer recursions in
+parallel or fewer taps, and the specification allows none of these. Neither
+function nor window length was cut.
 
 Floorplan
 ---------
@@ -648,6 +722,14 @@ core area                       798,059 / 0.46 + 1,551,959 = 3,286,870 um\ :sup:
 die, on the row grid            2,307.36 x 1,444.32 um (3.333 mm\ :sup:`2`)
 utilization on the grid         45.84%
 ==============================  ===================================
+
+The outline is a limit of this specification from the RTL freeze on: the die
+area is at most 3,333,000 um\ :sup:`2` (2,307.36 x 1,444.32 um), which is 46%
+utilization of the area that macros and halos leave for the synthesis after
+the changes for R9 to R12. The floorplan script still computes the outline
+from each synthesis, and the floorplan check (``make check-floorplan``)
+fails a die above the limit. A change that needs more area must then fit
+at a higher utilization inside the same outline.
 
 The macros stand in two rows, 60 um apart. The north row (``u_sym0``,
 ``u_sym1``, ``u_ext0``, ``u_ext1``, mirrored MX) has its top edge at 1,401.50
