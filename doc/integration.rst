@@ -48,17 +48,19 @@ models hold no timing of mode ``shift``. Chip timing of the shift mode uses
 the netlist and the SPEF with ``tdec_shift.sdc``. ``rst_n`` has a setup arc
 and no hold arc.
 
-The SPEF files are extracted from the routed layout with the kit's RC rules
-of their corner. A net on a single pin, such as an SRAM read output that
-nothing reads, has no wire and no ``*D_NET`` entry (89 nets in the base
-revision).
+The SPEF files are extracted from the routed DEF by OpenRCX with the kit's
+RC rules of their corner and the kit's cut resistances, which is how the
+sign-off extracts them, so chip timing on them agrees with the block's
+sign-off. A net on a single pin, such as an SRAM read output that nothing
+reads, has no wire and no ``*D_NET`` entry (89 nets in the base revision).
 
-The two SDC files are the block's own constraints. They state the port
-budgets against the mean clock arrival at the block's registers through
-``at_mean_arrival``, which they take from the sign-off command's helper
-``/opt/signoff/sdc.tcl``. They can therefore be read only where that helper
-is installed and with the block's layout loaded. For the chip they record
-the budgets of `Port timing`_.
+The two SDC files are the block's own constraints. The committed ones count
+the port budgets from the mean clock arrival at the block's registers,
+which a helper of the sign-off command finds on the loaded layout. In the
+hand-off copies that helper call is replaced by the register that it picks
+over all three corners, ``u_outer_siso.g_alpha[13].alpha[0]``, as
+``-reference_pin`` on its clock pin, so they read in any SDC reader with the
+netlist linked. For the chip they record the budgets of `Port timing`_.
 
 Every figure of the SRAM paths rests on the SRAM's typical-only timing
 view, derated by 10% at every corner, and so do the timing models at
