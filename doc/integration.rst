@@ -362,12 +362,14 @@ it opened and those that it did not.
   groups of each timing model.
 * Recursion equivalence. The file ends with ``RECURSION EQUIVALENT``.
 
-The mean clock arrival is not in the set. The margins therefore take the
-model's latest tree path where a later arrival is worse and its earliest
-where an earlier one is worse, so they are low by up to the tree's spread,
-and they leave out the clock uncertainty. The SDC files are read with every
-command replaced by a recorder, and a file that sources another file counts
-as a miss, because a new user cannot read it.
+The SDC files name one register's clock pin for the mean clock arrival,
+and the check requires that register in the netlist. The timing models do
+not give the arrival at that pin, so the margins take the model's latest
+tree path where a later arrival is worse and its earliest where an earlier
+one is worse. They are low by up to the tree's spread, and they leave out
+the clock uncertainty. The SDC files are read with every command replaced
+by a recorder, and a file that sources another file counts as a miss,
+because a new user cannot read it.
 
 The check prints ``HANDOFF PASS`` and exits 0 only when every item passed.
 It exits 1 on a miss (``HANDOFF FAIL``) and 2 on a file or line that it

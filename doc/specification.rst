@@ -773,6 +773,19 @@ early against the register mean are sized up, fed from a higher level or
 delayed, judged on a trial global route, because routing moves branches by
 more than the placement estimate foretells.
 
+Parasitics and margins
+----------------------
+
+Sign-off extracts the routed layout with OpenRCX and the kit's rules of each
+corner (maximum at ss_100C_1v60, nominal at tt_025C_1v80, minimum at
+ff_n40C_1v95) with the kit's cut resistances, and the hand-off SPEF files
+are extracted the same way. The route and ECO stages repair and report on
+the router's own extraction with the kit's maximum rules and cut
+resistances. That extraction gives about 22% more ground capacitance than
+OpenRCX (design review F1), so a route-stage setup slack of zero stands for
+about +0.17 ns at sign-off, and this difference is the layout's setup
+margin. Hold repair aims at +0.05 ns at every corner.
+
 Port budgets in the other mode
 ------------------------------
 
