@@ -117,21 +117,21 @@ vssd1     0 V                         met5, both ends of 24 straps, as vccd1
 The 48 met5 straps with pins are 3.0 um wide at a 60 um pitch, ``vccd1``
 and ``vssd1`` in turn, from ``vssd1`` at y = 20.44 um to ``vccd1`` at y =
 1,430.44 um. Below them the grid has met4 straps of 1.6 um at a 50 um
-pitch and met1 rails, and the met5 straps join the SRAMs' met4 rings. The chip's grid feeds the block only at the strap ends
-on the west and east edges, as the static IR analysis assumes.
+pitch and met1 rails, and the met5 straps join the SRAMs' met4 rings. The
+chip's grid feeds the block only at the strap ends on the west and east
+edges, as the static IR analysis assumes.
 
 =========================================  ============  ============
 Figure                                     Base          ECO
 =========================================  ============  ============
 static IR drop per rail, limit 3%          0.51%         0.51%
                                            (9.1 mV)      (9.1 mV)
-power on the workload                      151.1 mW      151.0 mW
+power on the workload                      151.2 mW      151.0 mW
 =========================================  ============  ============
 
-The base figures are from the whole sign-off run on the layout of routed
-DEF sha256 ``26a0a77f...`` (Whole sign-off of the present layout), and the
-ECO figures from the revision's own (ECO revision layout). The figures of
-the released layout are (release run).
+The figures are from the whole sign-off runs of the release run (Release
+run 1.0), on the layouts of routed DEF sha256 ``b3ebaa25...`` (base) and
+``02a55146...`` (ECO).
 
 The drop is taken with ideal supplies on the 96 met5 pin shapes of each
 rail. The drop of the chip's grid up to these pins adds to the block's own,
@@ -161,20 +161,18 @@ Corner          Mean (ns)  Registers,        Farthest SRAM   Model tree path,
                            earliest and      pin from the    min and max (ns)
                            latest (ns)       mean (ns)
 ==============  =========  ================  ==============  ================
-ss_100C_1v60    3.930      3.823, 4.069      -0.124          3.747, 4.011
-tt_025C_1v80    2.173      2.112, 2.248      -0.067          2.084, 2.232
-ff_n40C_1v95    1.452      1.403, 1.501      -0.047          1.383, 1.488
+ss_100C_1v60    3.983      3.866, 4.131      -0.114          3.747, 4.011
+tt_025C_1v80    2.219      2.149, 2.297      -0.062          2.084, 2.232
+ff_n40C_1v95    1.484      1.426, 1.531      +0.042          1.383, 1.488
 ==============  =========  ================  ==============  ================
 
-The first three columns are the clock report on the layout of routed DEF
-sha256 ``26a0a77f...`` (Register clock spread at the slow corner), where
-the ECO revision's arrivals differ by at most 0.4 ps (ECO revision layout).
-The model tree paths, at an ideal clock edge, are from the timing models of
-the base set of routed DEF sha256 ``b3ebaa25...``, as the hand-off check
-read them. In the ECO set made on that layout (routed DEF sha256
-``02a55146...``) the earliest path is 3 ps later at ss_100C_1v60 (3.750 ns)
-and the others are the same. The clock report of the released layout is
-(release run).
+The first three columns are the base revision's clock report in the
+release run (Release run 1.0), on the hand-off SPEF files. The ECO
+revision's report gives the same figures but an earliest register at
+3.869 ns at ss_100C_1v60. The model tree paths, at an ideal clock edge, are
+from the base set's timing models as the hand-off check of the release run
+read them. In the ECO set the earliest path is 3 ps later at ss_100C_1v60
+(3.750 ns) and the others are the same.
 
 Port timing
 -----------
@@ -209,8 +207,8 @@ unconstrained.
 =========================================  ==============  ==============
 Slack in the block (ns)                    Base            ECO
 =========================================  ==============  ==============
-setup, func, ss_100C_1v60                  +0.170          +0.170
-hold, func, ff_n40C_1v95                   +0.104          +0.104
+setup, func, ss_100C_1v60                  +0.187          +0.187
+hold, func, ff_n40C_1v95                   +0.115          +0.116
 setup, shift, ss_100C_1v60                 +17.13          +17.13
 worst port margin of the timing models,    +2.953          +2.953
 setup, func, ss_100C_1v60
@@ -218,13 +216,10 @@ worst port margin of the timing models,    +0.113          +0.113
 hold, func, ff_n40C_1v95
 =========================================  ==============  ==============
 
-The slacks are from the whole sign-off runs on the layout of routed DEF
-sha256 ``26a0a77f...`` and its ECO revision (Whole sign-off of the present
-layout, ECO revision layout). The port margins are from the hand-off check
-of the sets of routed DEF sha256 ``b3ebaa25...`` (base) and
-``02a55146...`` (ECO), all at ``scan_in``, and are low by up to the clock
-tree's spread (`Hand-off check`_). The slacks of the released layout are
-(release run).
+The slacks are from the whole sign-off runs of the release run (Release
+run 1.0), and the port margins from its hand-off checks of both sets, all
+at ``scan_in``. The margins are low by up to the clock tree's spread
+(`Hand-off check`_).
 
 Reset and test
 --------------
@@ -324,10 +319,10 @@ recursion-equivalence`` writes it into the set of the build folder.
 =========  =========================  ==========================================
 Revision   Verdict                    Run
 =========  =========================  ==========================================
-base       ``RECURSION EQUIVALENT``   hand-off check of the base set of routed
-                                      DEF sha256 ``b3ebaa25...``
-ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set of routed
-                                      DEF sha256 ``02a55146...``
+base       ``RECURSION EQUIVALENT``   hand-off check of the base set in the
+                                      release run (``b3ebaa25...``)
+ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set in the
+                                      release run (``02a55146...``)
 =========  =========================  ==========================================
 
 Hand-off check
@@ -382,14 +377,13 @@ ff_n40C_1v95 timing model and requires exit 2.
 =========  ==========================================  ===============================
 Set        Result                                      Run
 =========  ==========================================  ===============================
-base       ``HANDOFF FAIL``, 2 misses, as both SDC     ``make handoff-check`` on the
-           files source ``/opt/signoff/sdc.tcl``       set of routed DEF sha256
-                                                       ``b3ebaa25...``
-ECO        ``HANDOFF FAIL``, the same 2 misses         ``make eco-handoff-check`` on
-                                                       the set of routed DEF sha256
-                                                       ``02a55146...``
+base       ``HANDOFF PASS``, nothing left unopened     ``make handoff-check`` in the
+                                                       release run
+ECO        ``HANDOFF PASS``, nothing left unopened     ``make eco-handoff-check`` in
+                                                       the release run
 =========  ==========================================  ===============================
 
-Every other item passed on both sets, and the 89 single-pin nets without
-parasitics and the five blockages on layer 14/0 were listed. The results
-of the released sets are (release run).
+The 89 single-pin nets without parasitics and the five blockages on layer
+14/0 are listed as notes. Before the hand-off SDC files named their
+reference register, both sets failed with two misses, because the SDC files
+sourced the sign-off tool's helper.

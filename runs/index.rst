@@ -1,19 +1,45 @@
 Runs
 ====
 
-Two layouts decided things so far. The first was built by ``make`` at
+Three layouts decided things so far. The first was built by ``make`` at
 commit 15f82a9 from the RTL frozen at f76b0fa (routed DEF sha256
-``9ff0db34...``). The second is built by ``make`` at commit 0249507, after
+``9ff0db34...``). The second was built by ``make`` at commit 0249507, after
 the changes of review cases R9 to R12 and the clock balance step (routed
-DEF sha256 ``26a0a77f...``). The flow rebuilds byte-identical results from
-the same commit, so the stage reports of any build folder made from it hold
-these figures. Setup slack is at ss_100C_1v60 and hold slack the worst of
-the three corners, both in mode ``func``.
+DEF sha256 ``26a0a77f...``). The third, the release layout, is built by
+``make`` at commit 7fc01d9 (release 1.0), after the routed stages moved to
+the kit's extraction rules (routed DEF sha256 ``b3ebaa25...``, ECO
+``02a55146...``). The flow rebuilds byte-identical results from the same
+commit, so the stage reports of any build folder made from it hold these
+figures. Setup slack is at ss_100C_1v60 and hold slack the worst of the
+three corners, both in mode ``func``.
 
 Table of runs
 -------------
 
-Present layout, commit 0249507:
+Release layout, commit 7fc01d9:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+synthesis       ideal, by fanout   -3.429    -1,810.2    \-        \-         \-     2.118       06
+placement       placement          0.312     0.000       0.122     134        \-     2.274       07
+clock tree      trial global       0.133     0.000       0.078     \-         \-     2.297       07
+                route
+global route    global routes      0.166     0.000       0.102     160        \-     2.298       07
+route           router's, kit max  0.019     0.000       0.117     \-         0      2.299       10
+views           OpenRCX            0.186     0.000       0.052     \-         \-     \-          10
+sign-off        sign-off's own     0.1866    0.000       0.1152    \-         0      2.270       12
+ECO stage       router's, kit max  0.019     0.000       0.117     \-         0      \-          12
+ECO sign-off    sign-off's own     0.1866    0.000       0.1158    \-         0      2.271       12
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+The stages up to global route are those of the layout of commit 0249507,
+from the same netlist and scripts. The views row is the hand-off views'
+own timing session, whose hold figure is taken without the ports' driving
+cell (10-timing-correlation).
+
+Layout of commit 0249507:
 
 ==============  =================  ========  ==========  ========  =========  =====  ==========  ========
 Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
@@ -45,12 +71,12 @@ sign-off        sign-off's own     0.2765    0.000       0.0879    \-         0 
 The flow's area is its design area with the macros and tap cells. Sign-off's
 is its cell area (without taps, fill or decap) and the macros (1.423 mm2).
 The die is 2,305.06 x 1,441.60 um (3.323 mm2) on the first layout and
-2,307.36 x 1,444.32 um (3.333 mm2) on the present one, in every run from
+2,307.36 x 1,444.32 um (3.333 mm2) on the other two, in every run from
 the floorplan on. Overflow is the global router's count of tracks over
 capacity with the flow's layer adjustments (``reports/*.overflow.rpt``), and
 DRC the router's violations after detailed routing. The sign-off rows are
-whole runs with ``--record``. On the present layout the clock tree's slack
-is from its trial global route, on which the balance step times the tree.
+whole runs, with ``--record`` on the first two layouts. On the last two
+layouts the clock tree's slack is from its trial global route, on which the balance step times the tree.
 
 The stand-in trials of the flow, made before the RTL was complete, kept no
 reports, so they are not listed.
@@ -58,26 +84,32 @@ reports, so they are not listed.
 Records
 -------
 
-====================  ==================================================
-Record                Content
-====================  ==================================================
-01-first-synthesis    cells by unit, the feedback length (R6)
-02-mutants            coverage and mutants on the first full RTL
-03-placement          timing, congestion, region densities (R7), inner
-                      recursion (R1), page write path (R8)
-04-route              clock tree and clock report, routing, antennas,
-                      timing by corner, GDS and hand-off views
-05-signoff            the whole sign-off run, SIGNOFF PASS with LVS and
-                      no DRC marker
-06-review-cases       runs for review cases R9 to R12 on the design before
-                      and after its change, the symbol order check,
-                      mutants
-07-clock-skew         the register clock spread at the slow corner, the
-                      clock balance step
-08-signoff            the whole sign-off run of the present layout
-09-eco                the ECO revision: stage, equivalence, whole
-                      sign-off run
-====================  ==================================================
+======================  ==================================================
+Record                  Content
+======================  ==================================================
+01-first-synthesis      cells by unit, the feedback length (R6)
+02-mutants              coverage and mutants on the first full RTL
+03-placement            timing, congestion, region densities (R7), inner
+                        recursion (R1), page write path (R8)
+04-route                clock tree and clock report, routing, antennas,
+                        timing by corner, GDS and hand-off views
+05-signoff              the whole sign-off run, SIGNOFF PASS with LVS and
+                        no DRC marker
+06-review-cases         runs for review cases R9 to R12 on the design before
+                        and after its change, the symbol order check,
+                        mutants
+07-clock-skew           the register clock spread at the slow corner, the
+                        clock balance step
+08-signoff              the whole sign-off run of the present layout
+09-eco                  the ECO revision: stage, equivalence, whole
+                        sign-off run
+10-timing-correlation   the route stage, the views and sign-off side by
+                        side, the extraction fix (F1)
+11-equivalence-faults   recursion equivalence of both revisions, the
+                        recursion and ECO checks on faulty copies
+12-release              release 1.0: ``make signoff`` from a fresh clone,
+                        both whole sign-off runs and the project's checks
+======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
 the pictures of the route and placement stages.
@@ -85,6 +117,5 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-None on the present layout. The register clock spread that missed its
-target on the layout of the frozen RTL (0.319 ns at ss_100C_1v60) is
-0.245 ns on the present one (07-clock-skew).
+None on the release layout. The open weaknesses are listed in the release
+notes (``doc/release.rst``).

@@ -16,46 +16,53 @@ revision's routed layout.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`).
-"Sign-off" is the whole `signoff run signoff/tdec.toml --record` on the
-layout that `make` builds at commit 0249507 (`runs/08-signoff.rst`).
+Release 1.0 is commit 7fc01d9. Every figure below is from its release run:
+`make signoff` once, from a fresh clone with an empty build folder, which
+rebuilt both revisions to GDS, ran the whole sign-off of each and the
+project's own checks (record Release run 1.0 in `runs/`). "Sign-off" is the base
+revision's whole `signoff run signoff/tdec.toml` in that run, and "ECO
+sign-off" the ECO revision's.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.170 ns | sign-off |
-| Hold slack, every mode and corner | >= 0 ns | +0.104 ns (ff_n40C_1v95) | sign-off |
-| Setup slack, `scan_clk` 40 ns (shift) | >= 0 ns | +17.13 ns | sign-off |
-| Block latency, last sample to first byte | <= 18,432 cycles, equal for every block | 15,193, spread 0 | sign-off, testbench |
-| Block interval, samples 8 cycles apart | <= 8,192 cycles | 8,192 | sign-off, testbench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.51% (9.1 mV) | sign-off |
-| Power on the workload (estimate, typical-only SRAM model) | | 151.1 mW | sign-off |
-| Synthesized cells (estimate 38,000; planned 76,000, at most 1.5 times) | | 67,870 | sign-off |
-| Utilization at the floorplan, of the area left by macros and halos | 46% | 45.84% | floorplan check |
-| Die | width 1.6 x height | 2,307.36 x 1,444.32 um, 3.333 mm2 | sign-off |
-| Register clock skew (project's clock report) | <= 0.3 ns | 0.245 ns at ss, 0.136 tt, 0.098 ff | `runs/07-clock-skew.rst` |
-| SRAM clock pins against mean register insertion | within 0.2 ns | 0.124 ns at most | `runs/07-clock-skew.rst` |
-| DRC, LVS, antennas, router check | clean | 0, pass, 0, 0 | sign-off |
-| Line and branch coverage | >= 90% | 99.3%, 97.9% | sign-off |
-| Mutants caught (all modules / control) | 85% / 70% | 93% / 90% | sign-off, `runs/06-review-cases.rst` |
-| ECO: cells added / moved | <= 150 / <= 400 | 81 / 0 | `runs/09-eco.rst` |
-| ECO: clock tree, macros, pins, outline | unchanged | unchanged | `runs/09-eco.rst` |
-| ECO: setup through the scalers, ss | >= 0 ns | +5.19 ns | `runs/09-eco.rst` |
+| Target | Limit | Base | ECO | Run |
+|---|---|---|---|---|
+| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.187 ns | +0.187 ns | sign-off |
+| Hold slack, every mode and corner | >= 0 ns | +0.115 ns (ff_n40C_1v95) | +0.116 ns (ff_n40C_1v95) | sign-off |
+| Setup slack, `scan_clk` 40 ns (shift), ss_100C_1v60 | >= 0 ns | +17.13 ns | +17.13 ns | sign-off |
+| Setup and hold slack in the route stage's and the views' own timing, both modes, every corner | >= 0 ns | +0.019 / +0.052 ns at worst | +0.019 / +0.052 ns at worst | `make views`, `make eco` |
+| Block latency, last sample to first byte | <= 18,432 cycles, equal for every block | 15,193, spread 0 | 15,193, spread 0 | sign-off, testbench |
+| Block interval, samples 8 cycles apart | <= 8,192 cycles | 8,192 | 8,192 | sign-off, testbench `workload` |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.51% (9.1 mV) | 0.51% (9.1 mV) | sign-off |
+| Power on the workload (estimate, typical-only SRAM model) | | 151.2 mW | 151.0 mW | sign-off |
+| Cells: estimate about 38,000; size check at most 1.5 times the planned 76,000 | <= 114,000 | 67,870 | 67,510 | sign-off |
+| Die, outline limit of the specification | <= 3,333,000 um2 | 2,307.36 x 1,444.32 um, 3,332,566 um2 | same | sign-off |
+| Register clock spread (project's clock report) | <= 0.3 ns | 0.264 ns at ss, 0.147 tt, 0.105 ff | 0.262 ns at ss, 0.147 tt, 0.105 ff | `make clock-report` |
+| SRAM clock pins against mean register arrival | within 0.2 ns | 0.114 ns at most | 0.114 ns at most | `make clock-report` |
+| DRC, LVS, antennas, router check | clean | 0, 236/236, 0, 0 | 0, 236/236, 0, 0 | sign-off |
+| Line and branch coverage | >= 90% | 99.3%, 97.9% | 99.0%, 97.5% | sign-off |
+| Mutants caught (all modules / control) | 85% / 70% | 93% / 90% | 93% / 90% | sign-off |
+| Recursions equal to the frozen RTL (RTL and routed netlist) | proved | RECURSION EQUIVALENT | RECURSION EQUIVALENT | `make views`, `make eco` |
+| ECO: cells added / moved | <= 150 / <= 400 | | 81 / 0 | ECO sign-off |
+| ECO: clock tree, macros, pins, outline | unchanged | | unchanged (5 of 5 items) | ECO sign-off |
 
 Paths that touch the SRAMs are timed on their typical-only Liberty with a
-10% derate, so those slacks and the SRAM power are estimates.
+10% derate, so those slacks, the power and the IR drop are estimates.
 
 ## Status
 
-The base revision is signed off: the whole sign-off gives SIGNOFF PASS on
-the layout of commit 0249507 (`runs/08-signoff.rst`), and the project's own
-checks pass on it (scan shift through all 16 chains, the four-state reset
-check, the floorplan check, the clock report and the symbol order check).
+Release 1.0 is signed off in both revisions: the base revision's and the
+ECO revision's whole sign-off runs give SIGNOFF PASS on the layouts of
+commit 7fc01d9 (routed DEF sha256 `b3ebaa25...` and `02a55146...`), and the
+project's own checks pass on both (scan shift through all 16 chains, the
+four-state reset check, the floorplan check, the clock report, the symbol
+order check, the recursion equivalence, the ECO equivalence and the
+hand-off set check). The release notes in `doc/` list what is signed off, what is
+estimated and what stays open. Commits after 7fc01d9 only bring the
+documents and run records up to date with the release run.
+
 The RTL was frozen at commit f76b0fa and changed after the freeze for the
-review cases R9 to R12 (commit 37b6ce6, `runs/06-review-cases.rst`). The
-ECO revision is signed off too: its whole sign-off gives SIGNOFF PASS, with
-the clock tree, macros, pins and outline unchanged, and its equivalence,
-scan shift and clock checks pass (`runs/09-eco.rst`). The block is one flat level, so timing across a
-hierarchy of partitions does not arise.
+review cases R9 to R12 (commit 37b6ce6). The recursions are unchanged since
+the freeze and proved equal to it. The block is one flat level, so timing
+across a hierarchy of partitions does not arise.
 
 ## Building and testing
 
@@ -68,26 +75,29 @@ checks, the flow through global placement with its checks, the equivalence
 check of that netlist against the RTL, the early sign-off checks on the
 placed design, the floorplan check, the unit testbenches and the symbol
 order check. `make` rebuilds every result from the committed files, to GDS,
-for both revisions; `make signoff` runs the whole sign-off of both and the
-project's own checks on them.
+for both revisions, with each revision's hand-off set (`make views` and
+`make eco`, described in `doc/integration.rst`); `make signoff` runs the
+whole sign-off of both and the project's own checks on them.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed with their
-versions in `tools/README.rst`, Verilator, OpenROAD (pictures), KLayout (GDS
-merge), Python 3, and the sky130A PDK with sky130_fd_sc_hd and the
-sky130_sram_macros.
+versions in `tools/README.rst`, Verilator, OpenROAD (pictures and the
+hand-off SPEF), Yosys (the recursion proofs), KLayout (GDS merge and the
+hand-off check), Python 3, and the sky130A PDK with sky130_fd_sc_hd and the
+sky130_sram_macros. Only the `signoff` command's SIGNOFF PASS signs the
+block off.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `eco/` | the ECO revision's changed RTL |
 | `model/` | bit-exact reference model, transmitter and channel, vector generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | testbench vectors (`cases/`, `cases_eco/`), unit testbenches, reset, scan and symbol order checks |
-| `flow/` | constraints by mode, layout scripts and settings, floorplan check |
+| `tests/` | testbench vectors (`cases/`, `cases_eco/`), unit testbenches, reset, scan and symbol order checks, frozen recursions and their proof, ECO fault sites |
+| `flow/` | constraints by mode, layout scripts and settings, floorplan and hand-off checks |
 | `tools/` | tool commands, synthesis script, hooks, tool versions |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs and their records |
