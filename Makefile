@@ -26,7 +26,7 @@ include tools/tools.mk
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/cut_resistance.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan FORCE
-.PHONY: views view-slack clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures unit
+.PHONY: power-check views view-slack clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures unit
 .PHONY: recursion-run recursion-equivalence recursion-equivalence-fault
 .DELETE_ON_ERROR:
 
@@ -400,6 +400,21 @@ signoff-run: views
 signoff: all views
 	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check handoff-check \
 	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check)
+
+# Sign-off's power check alone, on the routed layout, and its breakdown by
+# unit and register group. POWER_BEFORE names an earlier run's output folder
+# and routed DEF for a comparison.
+POWER_OUT := build/signoff-power
+POWER_BEFORE :=
+POWER_BEFORE_DEF :=
+
+power-check: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --only power --out $(POWER_OUT) 2>&1 | tee $(BUILD)/logs/power_check.log
+	@grep -q '^PASS  power\|^FAIL  power' $(BUILD)/logs/power_check.log
+	python3 flow/power_breakdown.py --power $(POWER_OUT)/power/instances.tsv --def $(BUILD)/final/$(TOP).def \
+	  $(if $(POWER_BEFORE),--before-power $(POWER_BEFORE)/power/instances.tsv --before-def $(POWER_BEFORE_DEF)) \
+	  > $(BUILD)/reports/power_breakdown.rpt
+	@head -14 $(BUILD)/reports/power_breakdown.rpt
 
 # CI, without the layout past placement
 ci-signoff:
