@@ -170,8 +170,8 @@ settles them, and the design was changed where it failed.
      - Testbench runs ``tailgap`` (boundary at 14,744 and 14,745 cycles) and
        ``jitter`` (a good block after one discarded for spacing).
 
-A review of the signed-off layout and its hand-off views gave the finding
-below.
+Reviews of the signed-off layout, its hand-off views and the hand-off set of
+release 1.0 gave the findings below.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,81 @@ below.
      - ``make views`` and ``make eco``, which print every mode and corner
        of the routed stage and the views, and the sign-off runs; record
        Timing correlation between the route stage, the views and sign-off.
+   * - G1
+     - The hand-off GDS held five placement blockages as shapes on layer
+       14/0, which is no layer of the technology. A chip's stream-in or DRC
+       deck can reject a layer that it does not know.
+     - medium
+     - The GDS merge leaves placement blockages out, and the hand-off check
+       fails a GDS that holds a layer outside the technology's layer map.
+     - ``make handoff-check`` and ``make eco-handoff-check`` on both
+       revisions, and ``make handoff-check-demo``, which shows the check
+       failing on a GDS that still holds the blockages.
+
+Release 1.1: power recovery
+---------------------------
+
+The plan for release 1.1 (clock gating of the decoders' storage, at most
+128 mW on the workload) was reviewed by a reviewer who had no part in the
+change and read the requirements and the plan's section on release 1.1.
+The plan was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The goal needs 23.2 mW (151.2 to 128). The first three steps were
+       counted at 25.4 mW gross, without the new gates' own clock load
+       (224 leaves), the master latches of disabled rows that follow the
+       data bus once the hold multiplexers are gone (up to 3.3 mW over
+       4,480 flops), the history taps' multiplexers, and the tree trunk
+       that still reaches every gate. Idle gating acts on at most a third
+       of its group. The fallback of gates on the equalizer's rings saves
+       nothing, because the rings load in every cycle.
+     - high
+     - Each step is counted net of its gates, enables, buses and
+       multiplexers, and idle gating from the workload's idle cycles. The
+       fallback is a rebuild of the rings as rows, the buffering below the
+       gates, and the SRAM ports in idle cycles. A power check on a layout
+       follows the first two steps.
+     - Sign-off's power check on the layouts after the first steps and on
+       the release layout, with the table by unit and register group
+       before and after (record Power recovery).
+   * - P2
+     - With the history as 64 rows written in turn, the newest word moves
+       one row per cycle and the forward tap, 2c + 1 words behind, steps
+       down by one row per cycle through odd and even rows. A 32-to-1
+       multiplexer on the former even positions reads row 8 where row 3 is
+       meant (write row 10 to 11, c 3 to 4), so the first forward window
+       gets wrong branch metrics.
+     - medium
+     - Both taps are 64-to-1, 22-bit multiplexers with registered selects
+       (a down-counter, and the write row plus one), counted in area and
+       power. The step is kept only with a net saving on a placed layout.
+     - The testbench's twelve runs bit-exact, and the inner SISO's unit
+       testbench on the rebuilt history.
+   * - P3
+     - Gating storage that must start from known values, with the rule that
+       gated registers carry no reset, leaves it unknown after reset. The
+       first block after a reset trains from unknown coefficients, the
+       four-state check sees X and the output differs from the model.
+     - medium
+     - Gated storage that needs a known value after reset gets it by a
+       write after reset from logic on the free-running clock, as the
+       equalizer's coefficients do in release 1.0.
+     - The testbench's run ``reset``, which resets the block in the middle
+       of a block and then decodes two more, and the four-state reset check
+       on RTL and netlist (``make xcheck``).
+
+The review found no fault in: reading and rewriting one window row in one
+cycle, the backward tap's row being overwritten on the edge that samples it,
+the timing of the gates (setup loses at most the gate's subtree delay, hold
+at the fast corner gets easier), reset against latch-based gates, scan shift
+with ``scan_en`` forcing every gate on, the latency (gating moves no cycle of
+the schedule), the ECO's cell count, and the frozen recursions.
