@@ -158,7 +158,6 @@ module tdec_inner_siso #(
   logic       stage2_backward_valid;
   logic       stage2_load;
   logic [4:0] stage2_alpha_address;
-  logic       stage3_forward_valid;
   logic       stage3_backward_valid;
   logic       stage3_load;
   logic [4:0] stage3_alpha_address;
@@ -176,7 +175,6 @@ module tdec_inner_siso #(
       stage2_backward_valid <= 1'b0;
       stage2_load <= 1'b0;
       stage2_alpha_address <= 5'd0;
-      stage3_forward_valid <= 1'b0;
       stage3_backward_valid <= 1'b0;
       stage3_load <= 1'b0;
       stage3_alpha_address <= 5'd0;
@@ -192,7 +190,6 @@ module tdec_inner_siso #(
       stage2_backward_valid <= stage1_backward_valid;
       stage2_load <= stage1_load;
       stage2_alpha_address <= stage1_alpha_address;
-      stage3_forward_valid <= stage2_forward_valid;
       stage3_backward_valid <= stage2_backward_valid;
       stage3_load <= stage2_load;
       stage3_alpha_address <= stage2_alpha_address;
@@ -272,11 +269,13 @@ module tdec_inner_siso #(
   end
 
   // forward recursion, cleared in the bubbles that end every stream
-  logic [7:0][11:0] alpha;
-  logic [7:0][11:0] alpha_next;
-  logic [7:0][11:0] alpha_delayed;
-  logic [95:0]      alpha_entry [32];
-  logic [7:0][11:0] alpha_stored;
+  logic [7:0][11:0]  alpha;
+  logic [7:0][11:0]  alpha_next;
+  logic [7:0][11:0]  alpha_delayed;
+  logic [31:0][95:0] alpha_entry;
+  logic [7:0][11:0]  alpha_stored;
+  logic [31:0]       alpha_write;
+  logic [31:0]       alpha_clock;
 
   tdec_inner_acs #(.BACKWARD(1'b0)) u_forward_acs (
     .metric      (alpha),
@@ -289,10 +288,36 @@ module tdec_inner_siso #(
   always_ff @(posedge clk) begin
     alpha <= stage2_forward_valid ? alpha_next : '0;
     alpha_delayed <= alpha;
-    if (stage3_forward_valid) begin
-      alpha_entry[stage3_alpha_address] <= alpha_delayed;
-    end
     alpha_stored <= alpha_entry[stage3_alpha_address];
+  end
+
+  // row enables are decoded a stage early, so that each row gate sees a flop
+  // and the row loads at the edge that ends stage 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_write <= '0;
+    end else begin
+      for (int row = 0; row < 32; row++) begin
+        alpha_write[row] <= stage2_forward_valid && stage2_alpha_address == 5'(row);
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 32; row++) begin : g_alpha_row
+    logic [95:0] entry;
+
+    tdec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (alpha_write[row]),
+      .scan_en   (scan_en),
+      .gated_clk (alpha_clock[row])
+    );
+
+    always_ff @(posedge alpha_clock[row]) begin
+      entry <= alpha_delayed;
+    end
+
+    assign alpha_entry[row] = entry;
   end
 
   // backward recursion: the warm-up result replaces the result of the previous window's

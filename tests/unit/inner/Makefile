@@ -5,7 +5,11 @@ VERILATOR ?= verilator
 SEED ?= 1
 RD_LATENCY ?= 4
 
-RTL := $(ROOT)/rtl/tdec_maxs.sv \
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+KIT := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
+
+RTL := $(ROOT)/rtl/tdec_clock_gate.sv \
+       $(ROOT)/rtl/tdec_maxs.sv \
        $(ROOT)/rtl/tdec_inner_acs.sv \
        $(ROOT)/rtl/tdec_inner_branch.sv \
        $(ROOT)/rtl/tdec_inner_order.sv \
@@ -41,7 +45,7 @@ $(VECTORS)/passes.hex: make_vectors.py $(ROOT)/model/inner_siso.py $(ROOT)/model
 $(SIMULATION)/Vtb_inner_siso: $(RTL) $(BENCH)
 	mkdir -p $(SIMULATION)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_inner_siso \
-	  -GRD_LATENCY=$(RD_LATENCY) --Mdir $(SIMULATION) $(RTL) $(BENCH) \
+	  -GRD_LATENCY=$(RD_LATENCY) --Mdir $(SIMULATION) $(KIT) $(RTL) $(BENCH) \
 	  > $(SIMULATION)/verilate.log 2>&1 || (tail -40 $(SIMULATION)/verilate.log; false)
 
 # synthesis for the slow corner alone, then the recursion paths without wires
@@ -53,7 +57,7 @@ timing:
 	grep -E 'cells$$|Chip area' $(TIMING)/stat.txt
 
 lint:
-	$(VERILATOR) --lint-only -Wall --top-module tdec_inner_siso $(RTL) lint_waivers.vlt
+	$(VERILATOR) --lint-only -Wall --top-module tdec_inner_siso $(KIT) $(RTL) lint_waivers.vlt
 
 clean:
 	rm -rf $(BUILD)/sim_latency* $(BUILD)/vectors_*
