@@ -197,18 +197,60 @@ module tdec_inner_siso #(
     end
   end
 
-  // input history: window W - 1 step c entered 2 c + 1 cycles ago (tap 2 c) and
-  // window W - 2 step 31 - c entered 64 cycles ago (tap 63)
+  // input history: window W - 1 step c entered 2 c + 1 cycles ago and window W - 2
+  // step 31 - c entered 64 cycles ago. The rows are written in turn, history_row
+  // being the row that the next edge writes.
   logic [63:0][21:0] history;
+  logic [63:0]       history_write;
+  logic [63:0]       history_clock;
+  logic [5:0]        history_row;
+  logic [5:0]        forward_row;
   logic [1:0][21:0]  warm_word;
   logic [21:0]       forward_word;
   logic [2:0][21:0]  backward_word;
 
+  // forward_row stays at history_row - 1 - 2 slot: it counts down while the slot
+  // advances, loads at the data start and counts up while the slot holds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_write <= 64'd1;
+      history_row <= 6'd0;
+      forward_row <= 6'd63;
+    end else begin
+      history_write <= {history_write[62:0], history_write[63]};
+      history_row <= history_row + 6'd1;
+      if (start_delay[RD_LATENCY+1]) begin
+        forward_row <= history_row;
+      end else if (data_active) begin
+        forward_row <= forward_row - 6'd1;
+      end else begin
+        forward_row <= forward_row + 6'd1;
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 64; row++) begin : g_history_row
+    logic [21:0] word;
+
+    tdec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (history_write[row]),
+      .scan_en   (scan_en),
+      .gated_clk (history_clock[row])
+    );
+
+    always_ff @(posedge history_clock[row]) begin
+      word <= input_word;
+    end
+
+    assign history[row] = word;
+  end
+
+  // the backward tap reads the oldest row, which the same edge overwrites
   always_ff @(posedge clk) begin
-    history <= {history[62:0], input_word};
     warm_word <= {warm_word[0], input_word};
-    forward_word <= history[{slot, 1'b0}];
-    backward_word <= {backward_word[1:0], history[63]};
+    forward_word <= history[forward_row];
+    backward_word <= {backward_word[1:0], history[history_row]};
   end
 
   // branch metrics
