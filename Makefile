@@ -92,7 +92,7 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/place.odb
 
 $(BUILD)/stamps/cts: $(BUILD)/place.odb FORCE
-	@$(call stamp,$(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/clock_balance.tcl tools/hooks/post_cts.tcl,$(call layout_run,flow/cts.tcl))
+	@$(call stamp,$(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl tools/hooks/post_cts.tcl,$(call layout_run,flow/cts.tcl))
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	@$(call logged,$(call layout_run,flow/cts.tcl),cts)
@@ -123,8 +123,12 @@ $(BUILD)/final/$(TOP).def: $(BUILD)/route.odb
 	mkdir -p $(BUILD)/final
 	cp $(BUILD)/route.def $@
 
+# the layers of the kit's KLayout technology, the only ones that the GDS may hold
+KIT_LAYERS := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds_merge.py
-	@$(call logged,$(PYTHON) flow/gds_merge.py $(PLATFORM)/sky130hd.lyt $@ $< $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) -- $(KIT_CELL_GDS) $(KIT_SRAM_GDS),gds)
+	@$(call logged,$(PYTHON) flow/gds_merge.py $(PLATFORM)/sky130hd.lyt $(KIT_LAYERS) $@ $< $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) -- $(KIT_CELL_GDS) $(KIT_SRAM_GDS),gds)
+	@tail -3 $(BUILD)/logs/gds.log
 
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -165,9 +169,13 @@ equivalence: $(BUILD)/scan_stitch.odb
 # the specification's limit on the outline, in um2
 DIE_AREA_LIMIT := 3333000
 
+# The DEF of an earlier release, if given, must have the same die, macro
+# placements and pins.
+OUTLINE_REFERENCE ?=
+
 check-floorplan: $(BUILD)/place.odb
 	FLOW_BUILD=$(BUILD) python3 flow/check_floorplan.py $(BUILD)/floorplan.def $(BUILD)/place.def flow/settings.tcl \
-	  --die-area-limit $(DIE_AREA_LIMIT)
+	  --die-area-limit $(DIE_AREA_LIMIT) $(if $(OUTLINE_REFERENCE),--reference $(OUTLINE_REFERENCE))
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff-early
@@ -195,11 +203,11 @@ $(HANDOFF)/$(TOP)_%.spef: $(BUILD)/route.odb flow/view_spef.tcl flow/cut_resista
 	@$(call logged,FLOW_BUILD=$(BUILD) VIEW_CORNER=$* VIEW_DEF=$(BUILD)/route.def VIEW_DIR=$(HANDOFF) \
 	  openroad -exit -no_splash -threads $(THREADS) flow/view_spef.tcl,view_spef_$*)
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(VIEW_SDC) flow/view_timing.tcl
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(VIEW_SDC) flow/view_timing.tcl flow/reports.tcl
 	@$(call logged,VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_timing.tcl),view_$*)
 
 # the shift mode timed on the same parasitics, for its report alone
-$(BUILD)/reports/view_shift_%.rpt: $(HANDOFF)/$(TOP)_%.spef $(SDC_SHIFT) flow/view_timing.tcl
+$(BUILD)/reports/view_shift_%.rpt: $(HANDOFF)/$(TOP)_%.spef $(SDC_SHIFT) flow/view_timing.tcl flow/reports.tcl
 	@$(call logged,VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF) $(call layout_run,flow/view_timing.tcl),view_shift_$*)
 
 # the last stage's own report: route, or eco in the ECO revision's folder
@@ -207,7 +215,7 @@ ROUTED_STAGE_REPORT = $(firstword $(wildcard $(BUILD)/reports/eco.corners.rpt) $
 
 VIEW_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/view_shift_$(corner).rpt)
 
-$(BUILD)/reports/route.shift.corners.rpt: $(BUILD)/route.odb flow/route_shift.tcl $(SDC_SHIFT)
+$(BUILD)/reports/route.shift.corners.rpt: $(BUILD)/route.odb flow/route_shift.tcl flow/reports.tcl $(SDC_SHIFT)
 	@$(call logged,$(call layout_run,flow/route_shift.tcl),route_shift)
 
 # worst slack of the views' own timing, by mode and corner
@@ -318,7 +326,7 @@ views: $(HANDOFF)/SHA256SUMS view-slack
 # The hand-off set is opened as it lies, without making any of it, so that
 # a missing or stale file shows as a miss.
 handoff_check = $(PYTHON) flow/handoff_check.py $(1) $(notdir $(HANDOFF_FILES)) --top $(TOP) \
-  --corners "$(VIEW_CORNERS)" --lyt $(PLATFORM)/sky130hd.lyt --tech-lef $(TECH_LEF)
+  --corners "$(VIEW_CORNERS)" --lyt $(PLATFORM)/sky130hd.lyt --tech-lef $(TECH_LEF) --layers $(KIT_LAYERS)
 
 .PHONY: handoff-check handoff-check-demo
 handoff-check:
@@ -326,11 +334,13 @@ handoff-check:
 
 # a copy of the set with one LEF pin moved 5 um north and one net dropped
 # from a SPEF must fail with exit 1, and with a Liberty line garbled as well
-# with exit 2
+# with exit 2. A copy whose GDS holds the placement blockages again, on the
+# layer where the DEF reader drew them, must fail with exit 1.
 HANDOFF_DEMO := build/handoff-demo
 DEMO_PIN := in_valid
 DEMO_SPEF := $(TOP)_tt_025C_1v80.spef
 DEMO_LIB := $(TOP)_ff_n40C_1v95.lib
+DEMO_BLOCKAGE_LAYER := 14/0
 
 handoff-check-demo:
 	@for file in $(notdir $(HANDOFF_FILES)); do \
@@ -354,6 +364,15 @@ handoff-check-demo:
 	@$(call handoff_check,$(HANDOFF_DEMO)) > $(HANDOFF_DEMO)/garbled.log; status=$$?; \
 	  grep -E '^  ERROR|^HANDOFF' $(HANDOFF_DEMO)/garbled.log; echo "exit $$status"; \
 	  test $$status -eq 2 && grep -q '^  ERROR  Liberty ff_n40C_1v95 ' $(HANDOFF_DEMO)/garbled.log
+	rm -rf $(HANDOFF_DEMO)
+	mkdir -p $(HANDOFF_DEMO)
+	for file in $(notdir $(HANDOFF_FILES)); do ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_DEMO)/$$file; done
+	rm $(HANDOFF_DEMO)/$(TOP).gds
+	$(PYTHON) flow/gds_blockages.py $(HANDOFF)/$(TOP).gds $(BUILD)/final/$(TOP).def $(DEMO_BLOCKAGE_LAYER) $(HANDOFF_DEMO)/$(TOP).gds
+	cd $(HANDOFF_DEMO) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	@$(call handoff_check,$(HANDOFF_DEMO)) > $(HANDOFF_DEMO)/blockages.log; status=$$?; \
+	  grep -E '^  (MISS|ERROR)|^HANDOFF' $(HANDOFF_DEMO)/blockages.log; echo "exit $$status"; \
+	  test $$status -eq 1 && grep -q '^  MISS   layers .* $(DEMO_BLOCKAGE_LAYER) ' $(HANDOFF_DEMO)/blockages.log
 
 # clock arrivals at every corner, on the extracted parasitics of the views
 CLOCK_CORNERS := $(VIEW_CORNERS)

@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 SETTINGS = [
-    "utilization", "aspect", "macro_master", "north_row", "south_row", "north_orient",
+    "utilization", "utilization_ceiling", "die_size", "aspect", "macro_master", "north_row", "south_row", "north_orient",
     "south_orient", "macro_gap", "edge_channel", "macro_halo", "macro_top_grid",
     "macro_top_offset", "west_pins", "east_pins", "south_pins", "clock_pin", "power_net",
     "ground_net", "signal_layers", "clock_layers", "scan_chains", "scan_last_forbidden",
@@ -53,6 +53,7 @@ class Def:
     def __init__(self, path):
         self.components = {}
         self.pins = {}
+        self.pin_text = {}
         self.nets = {}
         self.special = {}
         self.blockages = []
@@ -91,6 +92,7 @@ class Def:
             self.components[name] = (master, place and (place.group(1), int(place.group(2)), int(place.group(3)), place.group(4)))
         elif section == "PINS":
             name = words[1]
+            self.pin_text[name] = " ".join(word for word in words[2:] if word != ";")
             for port in text.split("+ PORT")[1:] or [text]:
                 layer = re.search(r"\+ LAYER (\S+)", port)
                 place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", port)
@@ -138,6 +140,9 @@ def check_floorplan(design, settings, sizes, check, die_area_limit):
     aspect = float(settings["aspect"])
     check.verdict("die aspect", abs(die_width / die_height - aspect) < 0.01 * aspect,
                   f"{die_width:.2f} x {die_height:.2f} um")
+    held = [float(value) for value in tcl_list(settings["die_size"])]
+    check.verdict("die held", abs(die_width - held[0]) < 0.001 and abs(die_height - held[1]) < 0.001,
+                  f"{die_width:.2f} x {die_height:.2f} um, setting {held[0]:.2f} x {held[1]:.2f} um")
     if die_area_limit is not None:
         check.verdict("die area", die_width * die_height <= die_area_limit,
                       f"{die_width * die_height:,.0f} um2, limit {die_area_limit:,.0f} um2")
@@ -164,8 +169,9 @@ def check_floorplan(design, settings, sizes, check, die_area_limit):
         cell_area += w * h
     utilization = cell_area / (core_area - halo_area)
     target = float(settings["utilization"])
-    check.verdict("start utilization", abs(utilization - target) < 0.01,
-                  f"{utilization:.4f} of the area that macros and halos leave, target {target}")
+    ceiling = float(settings["utilization_ceiling"])
+    check.verdict("start utilization", utilization <= ceiling,
+                  f"{utilization:.4f} of the area that macros and halos leave, target {target}, ceiling {ceiling}")
     return boxes
 
 
@@ -349,12 +355,27 @@ def check_chains(design, settings, check):
                   f"{len(reached)} of {len(enables)} enables, largest fanout {widest}, limit {limit}")
 
 
+def check_reference(design, reference, master, check):
+    """Die, macro placements and pins against the DEF of an earlier release."""
+    check.verdict("die as reference", design.die == reference.die, f"{design.die} against {reference.die}")
+    macros = {name: place for name, (cell, place) in design.components.items() if cell == master}
+    expected = {name: place for name, (cell, place) in reference.components.items() if cell == master}
+    moved = sorted(name for name in set(macros) | set(expected) if macros.get(name) != expected.get(name))
+    check.verdict("macros as reference", bool(expected) and not moved,
+                  f"{len(expected)} macros, {len(moved)} differ {moved[:3]}")
+    names = set(design.pin_text) | set(reference.pin_text)
+    differ = sorted(name for name in names if design.pin_text.get(name) != reference.pin_text.get(name))
+    check.verdict("pins as reference", bool(reference.pin_text) and not differ,
+                  f"{len(reference.pin_text)} pins, {len(differ)} differ {differ[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules of the block, on its DEFs and layout settings.")
     parser.add_argument("floorplan_def")
     parser.add_argument("placed_def")
     parser.add_argument("settings")
     parser.add_argument("--die-area-limit", type=float, help="largest die area in um2")
+    parser.add_argument("--reference", help="DEF of an earlier release whose die, macros and pins must recur")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     sizes = read_lef_sizes([settings["cell_lef"], settings["sram_lef"]])
@@ -367,6 +388,8 @@ def main():
     check_pins(placed, settings, boxes, check)
     check_supply(placed, settings, check)
     check_chains(placed, settings, check)
+    if args.reference:
+        check_reference(placed, Def(args.reference), settings["macro_master"], check)
     print(f"{check.failures} failed")
     sys.exit(1 if check.failures else 0)
 

@@ -6,6 +6,10 @@ set stage cts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# clock gates at the centre of their sinks, legalized
+source flow/clock_gates.tcl
+puts "clock gates placed: [place_clock_gates $build/reports/$stage.clock_gates.rpt]"
+
 # centre of the logic band between the macro rows
 set regions [floorplan_regions]
 lassign [dict get $regions band] band_x1 band_y1 band_x2 band_y2

@@ -42,10 +42,25 @@ set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_area [expr {$cell_area / $utilization + $halo_area}]
 set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_width [expr {$aspect * $die_height}]
-set die_height [expr {ceil(($die_height - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y}]
-set die_width [expr {ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width + 2 * $margin_x}]
+set derived_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set derived_width [expr {$aspect * $derived_height}]
+set derived_height [expr {ceil(($derived_height - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y}]
+set derived_width [expr {ceil(($derived_width - 2 * $margin_x) / $site_width) * $site_width + 2 * $margin_x}]
+
+# held outline, on the row grid and with room for the cells
+lassign $die_size die_width die_height
+foreach {length step margin} [list $die_width $site_width $margin_x $die_height $row_height $margin_y] {
+  set steps [expr {($length - 2 * $margin) / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "die edge of $length um is off the grid of $step um"
+  }
+}
+set held_core [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+set held_utilization [expr {$cell_area / ($held_core - $halo_area)}]
+if {$held_utilization > $utilization_ceiling} {
+  error [format "cells fill %.4f of the held outline, above the ceiling of %.2f" $held_utilization $utilization_ceiling]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -173,9 +188,11 @@ set floorplan [open $build/reports/floorplan.rpt w]
 puts $floorplan "cell area with scan flops   [format %.1f $cell_area] um2"
 puts $floorplan "macro area with halos       [format %.1f $halo_area] um2"
 puts $floorplan "utilization target          $utilization"
-puts $floorplan "core area                   [format %.1f $core_area] um2 from the target, [format %.1f $core_placed] um2 on the row grid"
-puts $floorplan "utilization on the grid     [format %.4f [expr {$cell_area / ($core_placed - $halo_area)}]]"
-puts $floorplan "die                         [format %.2f $die_width] x [format %.2f $die_height] um, core margins [format %.2f $margin_x] and [format %.2f $margin_y] um"
+puts $floorplan "core area                   [format %.1f $core_area] um2 from the target, [format %.1f $core_placed] um2 in the held outline"
+puts $floorplan "utilization in the outline  [format %.4f [expr {$cell_area / ($core_placed - $halo_area)}]]"
+puts $floorplan "utilization ceiling         $utilization_ceiling"
+puts $floorplan "die from the target         [format %.2f $derived_width] x [format %.2f $derived_height] um"
+puts $floorplan "die                         [format %.2f $die_width] x [format %.2f $die_height] um held, core margins [format %.2f $margin_x] and [format %.2f $margin_y] um"
 puts $floorplan "macro rows                  north y [format %.2f $north_y], south y [format %.2f $south_y], west edge x [format %.2f $west_edge]"
 puts $floorplan "logic band                  [format %.2f [expr {$north_y - $south_top}]] um between the rows"
 close $floorplan

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import re
 import sys
 
 import klayout.db as db
@@ -6,15 +7,26 @@ import klayout.db as db
 METAL_LAYERS = (68, 69, 70, 71, 72)
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
-USAGE = "usage: gds_merge.py TECH.lyt OUT.gds DESIGN.def LEF.. -- GDS.."
+USAGE = "usage: gds_merge.py TECH.lyt LAYERS.lyp OUT.gds DESIGN.def LEF.. -- GDS.."
+
+
+def technology_layers(lyp):
+    """Layer and datatype of every layer that the KLayout layer properties name."""
+    with open(lyp) as stream:
+        text = stream.read()
+    layers = {(int(layer), int(datatype)) for layer, datatype in re.findall(r"<source>\s*(\d+)/(\d+)@\d+\s*</source>", text)}
+    if not layers:
+        sys.exit(f"{lyp}: no layers read")
+    return layers
 
 
 def main(argv):
-    if "--" not in argv or len(argv) < 6:
+    if "--" not in argv or len(argv) < 7:
         sys.exit(USAGE)
     split = argv.index("--")
-    lyt, out, design = argv[1:4]
-    lefs = argv[4:split]
+    lyt, lyp, out, design = argv[1:5]
+    lefs = argv[5:split]
+    allowed = technology_layers(lyp)
     gds_files = argv[split + 1:]
 
     technology = db.Technology()
@@ -50,6 +62,18 @@ def main(argv):
     for index in [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in keep]:
         if layout.is_valid_cell_index(index):
             layout.delete_cell(index)
+
+    # The DEF reader draws placement blockages and some LEF purposes on
+    # layers of its own, which no mask or deck knows. They are left out.
+    for index in list(layout.layer_indexes()):
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) in allowed:
+            continue
+        cells = [cell for cell in layout.each_cell() if not cell.shapes(index).is_empty()]
+        shapes = sum(cell.shapes(index).size() for cell in cells)
+        names = ", ".join(sorted(cell.name for cell in cells)[:3])
+        print(f"left out: layer {info.layer}/{info.datatype}, {shapes} shapes in {len(cells)} cells ({names})")
+        layout.delete_layer(index)
     layout.write(out)
     print(f"{out}: top {top.name}, {len(keep)} cells")
 

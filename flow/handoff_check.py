@@ -267,6 +267,17 @@ def read_layer_map(lyt):
     return layers
 
 
+def read_technology_layers(lyp):
+    try:
+        text = read_text(lyp)
+    except Unreadable as problem:
+        raise Unreadable(f"{lyp}: {problem}")
+    layers = {(int(layer), int(datatype)) for layer, datatype in re.findall(r"<source>\s*(\d+)/(\d+)@\d+\s*</source>", text)}
+    if not layers:
+        raise Unreadable(f"{lyp}: no layer read")
+    return layers
+
+
 def layer_numbers(layer_map, layer, purpose):
     key = f"{layer}.{purpose}"
     if key not in layer_map:
@@ -274,7 +285,7 @@ def layer_numbers(layer_map, layer, purpose):
     return layer_map[key]
 
 
-def check_lef_gds(report, lef_path, gds_path, top, lyt, tech_lef):
+def check_lef_gds(report, lef_path, gds_path, top, lyt, tech_lef, lyp):
     report.section("LEF against GDS")
     try:
         import klayout.db as db
@@ -295,6 +306,8 @@ def check_lef_gds(report, lef_path, gds_path, top, lyt, tech_lef):
         report.open(lyt)
         layers = routing_layers(tech_lef)
         report.open(tech_lef)
+        technology = read_technology_layers(lyp)
+        report.open(lyp)
     except Unreadable as problem:
         report.error("layers", str(problem))
         report.skip(gds_path, "layer map not read")
@@ -308,13 +321,13 @@ def check_lef_gds(report, lef_path, gds_path, top, lyt, tech_lef):
         return macro
     report.open(gds_path)
     try:
-        compare_lef_gds(report, db, layout, macro, top, layer_map, layers)
+        compare_lef_gds(report, db, layout, macro, top, layer_map, layers, technology)
     except Unreadable as problem:
         report.error("LEF against GDS", str(problem))
     return macro
 
 
-def compare_lef_gds(report, db, layout, macro, top, layer_map, layers):
+def compare_lef_gds(report, db, layout, macro, top, layer_map, layers, technology):
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [top]:
         report.miss("top cell", f"top cells {', '.join(tops) or 'none'}, {top} expected")
@@ -355,17 +368,23 @@ def compare_lef_gds(report, db, layout, macro, top, layer_map, layers):
     else:
         report.ok("extent", "every GDS shape lies inside the LEF outline")
 
-    # layers of the top cell
-    known = set(layer_map.values())
+    # layers of every cell against the technology's own
     strangers = []
+    used = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) not in known and not cell.shapes(index).is_empty():
-            strangers.append(f"{info.layer}/{info.datatype} ({cell.shapes(index).size()} shapes)")
+        cells = [each for each in layout.each_cell() if not each.shapes(index).is_empty()]
+        if not cells:
+            continue
+        used += 1
+        if (info.layer, info.datatype) not in technology:
+            shapes = sum(each.shapes(index).size() for each in cells)
+            strangers.append(f"{info.layer}/{info.datatype} ({shapes} shapes in {len(cells)} cells, "
+                             f"{', '.join(sorted(each.name for each in cells)[:2])})")
     if strangers:
-        report.note("layers", f"the top cell draws on layers outside the layer map: {', '.join(strangers)}")
+        report.miss("layers", f"layers that the technology does not define: {'; '.join(strangers)}")
     else:
-        report.ok("layers", "the top cell draws only on layers of the layer map")
+        report.ok("layers", f"all {used} layers with shapes are layers of the technology")
 
     # pin labels and shapes inside the LEF rectangles
     texts = {}
@@ -1360,6 +1379,7 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--layers", required=True, help="KLayout layer properties of the kit, which list its layers")
     args = parser.parse_args()
 
     report = Report()
@@ -1392,7 +1412,7 @@ def main():
 
     macro = None
     if lef and gds:
-        macro = check_lef_gds(report, lef, gds, top, args.lyt, args.tech_lef)
+        macro = check_lef_gds(report, lef, gds, top, args.lyt, args.tech_lef, args.layers)
     else:
         report.section("LEF against GDS")
         report.note("LEF against GDS", "not compared, LEF or GDS missing")

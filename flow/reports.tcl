@@ -287,3 +287,71 @@ proc report_clock_arrivals {file} {
   close $out
   report_clock_skew -digits 3 >> $file
 }
+
+# Setup and hold at the enable pin of every clock gate, a line per corner.
+# A gate whose enable has no timed path in either check is listed and
+# counted, and the caller fails on it.
+proc clock_gate_enables {} {
+  set pins {}
+  foreach pattern $::clock_gate_masters {
+    foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $::clock_gate_enable_pin} { lappend pins $pin }
+      }
+    }
+  }
+  return $pins
+}
+
+proc gating_slack {pin delay scene} {
+  set options [list -to $pin -path_delay $delay -group_path_count 1]
+  if {$scene ne ""} { lappend options -scene $scene }
+  set path [lindex [find_timing_paths {*}$options] 0]
+  if {$path eq ""} { return "" }
+  get_property $path slack
+}
+
+proc report_gating {file mode corner {scene ""}} {
+  set pins [clock_gate_enables]
+  set setup ""
+  set hold ""
+  set timed 0
+  set untimed {}
+  foreach pin $pins {
+    set pin_setup [gating_slack $pin max $scene]
+    set pin_hold [gating_slack $pin min $scene]
+    if {$pin_setup eq "" || $pin_hold eq ""} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    incr timed
+    if {$setup eq "" || $pin_setup < $setup} { set setup $pin_setup }
+    if {$hold eq "" || $pin_hold < $hold} { set hold $pin_hold }
+  }
+  set out [open $file a]
+  if {![llength $pins]} {
+    puts $out "gating $mode $corner no clock gate found"
+  } else {
+    if {$timed} {
+      set setup [format %.3f $setup]
+      set hold [format %.3f $hold]
+    } else {
+      set setup -
+      set hold -
+    }
+    puts $out [format "gating %s %s setup %s hold %s gates %d untimed %d" $mode $corner $setup $hold $timed [llength $untimed]]
+  }
+  foreach name $untimed {
+    puts $out "gating $mode $corner untimed $name"
+  }
+  close $out
+  return [expr {[llength $pins] ? [llength $untimed] : 1}]
+}
+
+proc report_gating_corners {file mode} {
+  set untimed 0
+  foreach corner $::corners {
+    incr untimed [report_gating $file $mode $corner $corner]
+  }
+  return $untimed
+}

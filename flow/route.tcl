@@ -28,6 +28,10 @@ check_placement
 check_antennas -report_file $build/reports/$stage.antenna.rpt
 
 report_stage $stage 1 routed
+set untimed_gates [report_gating_corners $build/reports/$stage.corners.rpt func]
 write_db $build/$stage.odb
 write_def $build/$stage.def
 write_verilog $build/$stage.v
+if {$untimed_gates} {
+  error "$untimed_gates clock gates without a timed enable, see $build/reports/$stage.corners.rpt"
+}

@@ -12,3 +12,7 @@ extract_parasitics -ext_model_file $routed_rc_rules
 write_spef $build/route_shift.spef
 read_spef $build/route_shift.spef
 report_corners $build/reports/route.shift.corners.rpt
+set untimed_gates [report_gating_corners $build/reports/route.shift.corners.rpt shift]
+if {$untimed_gates} {
+  error "$untimed_gates clock gates without a timed enable, see $build/reports/route.shift.corners.rpt"
+}

@@ -1,6 +1,6 @@
 # design
 set top tdec
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set build $::env(FLOW_BUILD)
 set netlist $build/synth/$top.v
 set sdc_func flow/constraints/tdec_func.sdc
@@ -23,7 +23,11 @@ set dont_use {*probe* *lpflow* *bleeder* *__edf* *__dfbbn* *__dfrtn* *__dlx* *__
 
 # floorplan
 set site unithd
+# The outline of release 1.0 is held, so that macros and pins stay in place.
+# The derivation from the cell area is kept as a check against the ceiling.
+set die_size {2307.36 1444.32}
 set utilization 0.46
+set utilization_ceiling 0.60
 set aspect 1.6
 set core_margin 5.0
 set macro_master sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -83,6 +87,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 100
 set clock_max_skew 0.25
 set hold_margin 0.05
+set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_*}
+set clock_gate_enable_pin GATE
 
 # balance of whole branches after the tree, around the register mean
 set clock_late_margin 0.03
