@@ -389,6 +389,7 @@ module tdec (
   tdec_byte_packer u_byte_packer (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .outer_start      (outer_start),
     .outer_last_pass  (outer_last_pass),
     .outer_done       (outer_done),

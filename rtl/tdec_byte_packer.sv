@@ -1,6 +1,7 @@
 module tdec_byte_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        outer_start,
   input  logic        outer_last_pass,
@@ -28,13 +29,51 @@ module tdec_byte_packer (
   output logic        out_status
 );
 
-  // decisions, first information bit of a byte in bit 7
-  logic [7:0] store [128];
+  // a decision is written one cycle after it arrives, through the clock gate
+  // of its byte row
+  logic [127:0] row_write;
+  logic [2:0]   write_bit;
+  logic         write_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_write <= '0;
+    end else begin
+      for (int row = 0; row < 128; row++) begin
+        row_write[row] <= decision_valid & (decision_index[9:3] == 7'(row));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      store[decision_index[9:3]][~decision_index[2:0]] <= decision_bit;
+    write_bit <= ~decision_index[2:0];
+    write_value <= decision_bit;
+  end
+
+  // decisions, first information bit of a byte in bit 7
+  logic [7:0]   store [128];
+  logic [127:0] row_clock;
+
+  for (genvar row = 0; row < 128; row++) begin : g_store
+    logic [7:0] byte_bits;
+
+    tdec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (row_write[row]),
+      .scan_en   (scan_en),
+      .gated_clk (row_clock[row])
+    );
+
+    // the other bits of the row hold
+    always_ff @(posedge row_clock[row]) begin
+      for (int column = 0; column < 8; column++) begin
+        if (write_bit == 3'(column)) begin
+          byte_bits[column] <= write_value;
+        end
+      end
     end
+
+    assign store[row] = byte_bits;
   end
 
   // packet time is -253 after the edge that follows the last pass start, so it
@@ -111,6 +150,15 @@ module tdec_byte_packer (
       default: status_byte = marginal_total;
     endcase
   end
+
+  // a byte must not be read at the edge that writes its row
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!(data_time && row_write[byte_index])) else $error("byte %0d read at the edge that writes it", byte_index);
+    end
+  end
+`endif
 
   // output flops
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module byte_packer_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        outer_start = 1'b0;
   logic        outer_last_pass = 1'b0;
   logic        outer_done = 1'b0;

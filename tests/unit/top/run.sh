@@ -39,12 +39,13 @@ run_bench() {
 }
 
 mkdir -p "$build"
-# the ingress bench runs the equalizer behind it, whose clock gate needs the kit's cell model
+# the equalizer behind the ingress bench and the byte packer have clock gates, which need the kit's cell model
 run_bench ingress -DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
   rtl/tdec_clock_gate.sv rtl/tdec_dfe_feedforward.sv rtl/tdec_dfe_feedback.sv rtl/tdec_dfe_slicer.sv \
   rtl/tdec_dfe.sv rtl/tdec_ingress.sv
 run_bench scheduler rtl/tdec_scheduler.sv
-run_bench byte_packer rtl/tdec_byte_packer.sv
+run_bench byte_packer -DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+  rtl/tdec_clock_gate.sv rtl/tdec_byte_packer.sv
 
 echo "unit: $total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]
