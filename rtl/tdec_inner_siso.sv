@@ -46,6 +46,17 @@ module tdec_inner_siso #(
     end
   end
 
+  // the data path from the input word to the extrinsic outputs loads only while
+  // busy, which starts before the first read and ends with the last write
+  logic step_clock;
+
+  tdec_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .scan_en   (scan_en),
+    .gated_clk (step_clock)
+  );
+
   // read requests, one window ahead of the data stage
   logic       read_valid;
   logic [9:0] read_position;
@@ -78,7 +89,7 @@ module tdec_inner_siso #(
   // input register, a priori forced to 0 in the first pass
   logic [21:0] input_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     input_word <= {rd_symbol, first ? 8'd0 : rd_prior2, first ? 8'd0 : rd_prior1};
   end
 
@@ -247,7 +258,7 @@ module tdec_inner_siso #(
   end
 
   // the backward tap reads the oldest row, which the same edge overwrites
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     warm_word <= {warm_word[0], input_word};
     forward_word <= history[forward_row];
     backward_word <= {backward_word[1:0], history[history_row]};
@@ -283,7 +294,7 @@ module tdec_inner_siso #(
     .branch (backward_branch_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     warm_branch <= warm_branch_next;
     forward_branch <= forward_branch_next;
     backward_branch <= backward_branch_next;
@@ -326,9 +337,12 @@ module tdec_inner_siso #(
     .branch_sum  ()
   );
 
-  // the store takes a delayed copy, which keeps its 32 rows off the recursion
   always_ff @(posedge clk) begin
     alpha <= stage2_forward_valid ? alpha_next : '0;
+  end
+
+  // the store takes a delayed copy, which keeps its 32 rows off the recursion
+  always_ff @(posedge step_clock) begin
     alpha_delayed <= alpha;
     alpha_stored <= alpha_entry[stage3_alpha_address];
   end
@@ -382,7 +396,7 @@ module tdec_inner_siso #(
 
   // outputs of each step
   tdec_inner_llr u_llr (
-    .clk        (clk),
+    .clk        (step_clock),
     .alpha      (alpha_stored),
     .branch_sum (backward_sum),
     .prior2     (backward_prior[15:8]),

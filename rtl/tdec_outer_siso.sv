@@ -114,6 +114,41 @@ module tdec_outer_siso #(
     end
   end
 
+  // pipeline clocks, stopped between passes
+  logic running;
+  logic front_clock;
+  logic backward_clock;
+  logic tree_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= start | busy;
+    end
+  end
+
+  tdec_clock_gate u_front_gate (
+    .clk       (clk),
+    .enable    (running),
+    .scan_en   (scan_en),
+    .gated_clk (front_clock)
+  );
+
+  tdec_clock_gate u_backward_gate (
+    .clk       (clk),
+    .enable    (running),
+    .scan_en   (scan_en),
+    .gated_clk (backward_clock)
+  );
+
+  tdec_clock_gate u_tree_gate (
+    .clk       (clk),
+    .enable    (running),
+    .scan_en   (scan_en),
+    .gated_clk (tree_clock)
+  );
+
   // step decode: period p receives window p, runs the forward over window p-1
   // and the backward over window p-2
   logic [5:0] period;
@@ -141,7 +176,7 @@ module tdec_outer_siso #(
   logic [7:0]      hold_x1;
   logic [3:0][7:0] row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clock) begin
     input_x2 <= rd_ext2;
     input_x1 <= rd_ext1;
     if (!phase) begin
@@ -240,7 +275,7 @@ module tdec_outer_siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clock) begin
     if (step_enable) begin
       forward_branch <= forward_branch_next;
       forward_first <= (period == 6'd1) && (offset == 5'd0);
@@ -313,7 +348,7 @@ module tdec_outer_siso #(
     .branch (warmup_branch_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clock) begin
     if (step_enable) begin
       warmup_row <= row;
       warmup_first1 <= offset == 5'd0;
@@ -369,7 +404,7 @@ module tdec_outer_siso #(
     .branch (backward_branch_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge backward_clock) begin
     if (step_enable) begin
       backward_row <= backward_data;
       backward_first1 <= offset == 5'd0;
@@ -417,7 +452,7 @@ module tdec_outer_siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge backward_clock) begin
     if (step_enable) begin
       for (int s = 0; s < 4; s++) begin
         for (int u = 0; u < 2; u++) begin
@@ -450,7 +485,7 @@ module tdec_outer_siso #(
   logic [9:0]       tree_position2;
 
   tdec_outer_llr u_llr (
-    .clk  (clk),
+    .clk  (tree_clock),
     .half (half),
     .sum  (sum),
     .tree (tree)
@@ -466,7 +501,7 @@ module tdec_outer_siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clock) begin
     tree_half1 <= half;
     tree_final1 <= sum_final & (~pass_rate | half);
     tree_prior2_1 <= half ? sum_prior[2] : sum_prior[0];
@@ -549,7 +584,7 @@ module tdec_outer_siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clock) begin
     wr_position <= tree_position2;
     wr_ext2 <= saturated2;
     wr_ext1 <= saturated1;

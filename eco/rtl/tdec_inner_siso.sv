@@ -46,6 +46,17 @@ module tdec_inner_siso #(
     end
   end
 
+  // the data path from the input word to the extrinsic outputs loads only while
+  // busy, which starts before the first read and ends with the last write
+  logic step_clock;
+
+  tdec_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .scan_en   (scan_en),
+    .gated_clk (step_clock)
+  );
+
   // read requests, one window ahead of the data stage
   logic       read_valid;
   logic [9:0] read_position;
@@ -78,7 +89,7 @@ module tdec_inner_siso #(
   // input register, a priori forced to 0 in the first pass
   logic [21:0] input_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     input_word <= {rd_symbol, first ? 8'd0 : rd_prior2, first ? 8'd0 : rd_prior1};
   end
 
@@ -158,7 +169,6 @@ module tdec_inner_siso #(
   logic       stage2_backward_valid;
   logic       stage2_load;
   logic [4:0] stage2_alpha_address;
-  logic       stage3_forward_valid;
   logic       stage3_backward_valid;
   logic       stage3_load;
   logic [4:0] stage3_alpha_address;
@@ -176,7 +186,6 @@ module tdec_inner_siso #(
       stage2_backward_valid <= 1'b0;
       stage2_load <= 1'b0;
       stage2_alpha_address <= 5'd0;
-      stage3_forward_valid <= 1'b0;
       stage3_backward_valid <= 1'b0;
       stage3_load <= 1'b0;
       stage3_alpha_address <= 5'd0;
@@ -192,7 +201,6 @@ module tdec_inner_siso #(
       stage2_backward_valid <= stage1_backward_valid;
       stage2_load <= stage1_load;
       stage2_alpha_address <= stage1_alpha_address;
-      stage3_forward_valid <= stage2_forward_valid;
       stage3_backward_valid <= stage2_backward_valid;
       stage3_load <= stage2_load;
       stage3_alpha_address <= stage2_alpha_address;
@@ -200,18 +208,60 @@ module tdec_inner_siso #(
     end
   end
 
-  // input history: window W - 1 step c entered 2 c + 1 cycles ago (tap 2 c) and
-  // window W - 2 step 31 - c entered 64 cycles ago (tap 63)
+  // input history: window W - 1 step c entered 2 c + 1 cycles ago and window W - 2
+  // step 31 - c entered 64 cycles ago. The rows are written in turn, history_row
+  // being the row that the next edge writes.
   logic [63:0][21:0] history;
+  logic [63:0]       history_write;
+  logic [63:0]       history_clock;
+  logic [5:0]        history_row;
+  logic [5:0]        forward_row;
   logic [1:0][21:0]  warm_word;
   logic [21:0]       forward_word;
   logic [2:0][21:0]  backward_word;
 
-  always_ff @(posedge clk) begin
-    history <= {history[62:0], input_word};
+  // forward_row stays at history_row - 1 - 2 slot: it counts down while the slot
+  // advances, loads at the data start and counts up while the slot holds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_write <= 64'd1;
+      history_row <= 6'd0;
+      forward_row <= 6'd63;
+    end else begin
+      history_write <= {history_write[62:0], history_write[63]};
+      history_row <= history_row + 6'd1;
+      if (start_delay[RD_LATENCY+1]) begin
+        forward_row <= history_row;
+      end else if (data_active) begin
+        forward_row <= forward_row - 6'd1;
+      end else begin
+        forward_row <= forward_row + 6'd1;
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 64; row++) begin : g_history_row
+    logic [21:0] word;
+
+    tdec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (history_write[row]),
+      .scan_en   (scan_en),
+      .gated_clk (history_clock[row])
+    );
+
+    always_ff @(posedge history_clock[row]) begin
+      word <= input_word;
+    end
+
+    assign history[row] = word;
+  end
+
+  // the backward tap reads the oldest row, which the same edge overwrites
+  always_ff @(posedge step_clock) begin
     warm_word <= {warm_word[0], input_word};
-    forward_word <= history[{slot, 1'b0}];
-    backward_word <= {backward_word[1:0], history[63]};
+    forward_word <= history[forward_row];
+    backward_word <= {backward_word[1:0], history[history_row]};
   end
 
   // branch metrics
@@ -244,7 +294,7 @@ module tdec_inner_siso #(
     .branch (backward_branch_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     warm_branch <= warm_branch_next;
     forward_branch <= forward_branch_next;
     backward_branch <= backward_branch_next;
@@ -272,11 +322,13 @@ module tdec_inner_siso #(
   end
 
   // forward recursion, cleared in the bubbles that end every stream
-  logic [7:0][11:0] alpha;
-  logic [7:0][11:0] alpha_next;
-  logic [7:0][11:0] alpha_delayed;
-  logic [95:0]      alpha_entry [32];
-  logic [7:0][11:0] alpha_stored;
+  logic [7:0][11:0]  alpha;
+  logic [7:0][11:0]  alpha_next;
+  logic [7:0][11:0]  alpha_delayed;
+  logic [31:0][95:0] alpha_entry;
+  logic [7:0][11:0]  alpha_stored;
+  logic [31:0]       alpha_write;
+  logic [31:0]       alpha_clock;
 
   tdec_inner_acs #(.BACKWARD(1'b0)) u_forward_acs (
     .metric      (alpha),
@@ -285,14 +337,43 @@ module tdec_inner_siso #(
     .branch_sum  ()
   );
 
-  // the store takes a delayed copy, which keeps its 32 rows off the recursion
   always_ff @(posedge clk) begin
     alpha <= stage2_forward_valid ? alpha_next : '0;
+  end
+
+  // the store takes a delayed copy, which keeps its 32 rows off the recursion
+  always_ff @(posedge step_clock) begin
     alpha_delayed <= alpha;
-    if (stage3_forward_valid) begin
-      alpha_entry[stage3_alpha_address] <= alpha_delayed;
-    end
     alpha_stored <= alpha_entry[stage3_alpha_address];
+  end
+
+  // row enables are decoded a stage early, so that each row gate sees a flop
+  // and the row loads at the edge that ends stage 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_write <= '0;
+    end else begin
+      for (int row = 0; row < 32; row++) begin
+        alpha_write[row] <= stage2_forward_valid && stage2_alpha_address == 5'(row);
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 32; row++) begin : g_alpha_row
+    logic [95:0] entry;
+
+    tdec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (alpha_write[row]),
+      .scan_en   (scan_en),
+      .gated_clk (alpha_clock[row])
+    );
+
+    always_ff @(posedge alpha_clock[row]) begin
+      entry <= alpha_delayed;
+    end
+
+    assign alpha_entry[row] = entry;
   end
 
   // backward recursion: the warm-up result replaces the result of the previous window's
@@ -318,7 +399,7 @@ module tdec_inner_siso #(
   logic [7:0] extrinsic1;
 
   tdec_inner_llr u_llr (
-    .clk        (clk),
+    .clk        (step_clock),
     .alpha      (alpha_stored),
     .branch_sum (backward_sum),
     .prior2     (backward_prior[15:8]),
