@@ -256,14 +256,19 @@ def main():
     print(table(rows, header))
     print()
 
-    reference = before[2] if before else groups
-    listed = sorted(reference, key=lambda name: -(reference[name][1] + reference[name][2]))[:arguments.groups]
+    def largest(table):
+        return sorted(table, key=lambda name: -(table[name][1] + table[name][2]))[:arguments.groups]
+
+    # the largest groups of either run, since a change can rename a group
+    listed = largest(groups)
+    if before:
+        listed = largest(before[2]) + [name for name in listed if name not in before[2]]
     rows = []
     for name in listed:
         count, own, tree = groups.get(name, [0, 0.0, 0.0])
         row = [name, count, milliwatts(own), milliwatts(tree), milliwatts(own + tree)]
         if before:
-            old = before[2][name]
+            old = before[2].get(name, [0, 0.0, 0.0])
             row = [name, old[0], count, milliwatts(old[1] + old[2]), milliwatts(own + tree),
                    f"{(own + tree - old[1] - old[2]) * 1000.0:+.2f}"]
         rows.append(row)
