@@ -1,2 +1,2 @@
 # even out the tree's branches after it is built
-repair_clock_tree -max_skew $::clock_max_skew
+repair_clock_tree -max_skew 0
