@@ -92,7 +92,7 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/place.odb
 
 $(BUILD)/stamps/cts: $(BUILD)/place.odb FORCE
-	@$(call stamp,$(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl tools/hooks/post_cts.tcl,$(call layout_run,flow/cts.tcl))
+	@$(call stamp,$(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl tools/hooks/clock_tree.tcl tools/hooks/clock_trial.tcl tools/hooks/post_cts.tcl,$(call layout_run,flow/cts.tcl))
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	@$(call logged,$(call layout_run,flow/cts.tcl),cts)

@@ -1,12 +1,13 @@
 # The tree builder balances the branches behind clock gates against the
 # free-running ones only coarsely. After the tree is built, each branch that
 # arrives late as a whole is sized up or fed from one level higher through a
-# buffer of its own, and each branch that arrives early as a whole gets one
-# more buffer. Branches are found from the clock port down, so the step
-# needs no instance names. The changes of a round are timed together, and a
-# change is taken back if its branch did not come closer to the window
-# around the register mean or went beyond the spread that the round started
-# with.
+# buffer of its own, each branch that arrives early as a whole gets one more
+# buffer, and an early register whose driver also serves registers in the
+# window gets a buffer of its own. Branches are found from the clock port
+# down, so the step needs no instance names. The changes of a round are
+# timed together, and a change is taken back if its branch did not come
+# closer to the window around the register mean or went beyond the spread
+# that the round started with.
 
 proc clock_node_walk {} {
   set registers [dict create]
@@ -254,10 +255,30 @@ proc clock_undo {change} {
       $iterm disconnect
       $iterm connect [[ord::get_db_block] findNet $old_net]
     }
-    delay {
+    delay -
+    pin {
       clock_remove $detail
     }
   }
+}
+
+# A round runs as a trial where the router offers one, so that a round taken
+# back leaves the routes and parasitics exactly as they were.
+proc clock_trial_begin {} {
+  if {[llength [info commands clock_trial_open]]} {
+    clock_trial_open
+    return 1
+  }
+  return 0
+}
+
+proc clock_trial_end {trial how} {
+  if {$trial} { clock_trial_close $how }
+}
+
+proc clock_pin_cost {pin} {
+  set arrival [dict get $::clock_arrivals $pin]
+  list [expr {max(0.0, $arrival - $::clock_window_high) + max(0.0, $::clock_window_low - $arrival)}] $arrival $arrival
 }
 
 # Some wires of the tree come out far slower on the routes than the
@@ -298,6 +319,7 @@ proc clock_balance {log} {
     set ::clock_spread_low $low
     set ::clock_spread_high $high
     set total [clock_total_cost]
+    set trial [clock_trial_begin]
 
     # Every late branch is sized up or lifted and every early one delayed,
     # one branch of each parent a round, since a change moves the branches
@@ -320,7 +342,22 @@ proc clock_balance {log} {
       lappend changes [list [clock_delay $node] [clock_cost $node]]
       dict set parents $parent 1
     }
+
+    # Early registers that share their driver with others in the window get
+    # a buffer of their own in front of the clock pin.
+    set covered [dict create]
+    foreach item $changes {
+      foreach pin [clock_branch_pins [lindex $item 0 1]] { dict set covered $pin 1 }
+    }
+    dict for {pin arrival} $::clock_arrivals {
+      if {$arrival >= $::clock_window_low || [dict exists $covered $pin]} continue
+      set buffer [insert_buffer -buffer_cell $::clock_lift_cell -load_pins [list $pin] \
+        -location [clock_location [get_full_name [get_cells -of_objects [get_pins $pin]]]] \
+        -buffer_name clock_pin_delay -net_name clock_pin_delay]
+      lappend changes [list [list pin $pin [$buffer getName]] [clock_pin_cost $pin]]
+    }
     if {![llength $changes]} {
+      clock_trial_end $trial keep
       puts $out "  no branch outside the window"
       break
     }
@@ -333,7 +370,12 @@ proc clock_balance {log} {
     set undone 0
     foreach item $changes {
       lassign $item change before
-      if {[clock_better $before [clock_cost [lindex $change 1]]]} {
+      if {[lindex $change 0] eq "pin"} {
+        set after [clock_pin_cost [lindex $change 1]]
+      } else {
+        set after [clock_cost [lindex $change 1]]
+      }
+      if {[clock_better $before $after]} {
         lappend kept $change
       } else {
         clock_undo $change
@@ -343,28 +385,63 @@ proc clock_balance {log} {
     clock_parasitics
     clock_node_walk
     clock_node_arrivals
-    set counts [dict create size 0 lift 0 delay 0]
+    set counts [dict create size 0 lift 0 delay 0 pin 0]
     foreach change $kept {
       dict incr counts [lindex $change 0]
     }
-    puts $out "  kept: [dict get $counts size] sized up, [dict get $counts lift] lifted, [dict get $counts delay] delayed; $undone taken back"
+    puts $out "  kept: [dict get $counts size] sized up, [dict get $counts lift] lifted, [dict get $counts delay] delayed, [dict get $counts pin] pins delayed; $undone taken back"
 
-    # The round stands if less time lies outside the window and the spread
-    # grew by no more than the tolerance, which lets the latest branches
-    # wait for a later round.
-    lassign [clock_register_spread] new_mean new_low new_high
-    set new_total [clock_total_cost]
-    if {$new_total >= $total || $new_high - $new_low > $high - $low + $::clock_spread_tolerance} {
-      foreach change [lreverse $kept] {
+    # The round stands if the spread fell, or if less time lies outside the
+    # window and the spread grew by no more than the allowance, which the
+    # next rounds work on. Where the spread grew, the changes whose
+    # branches now hold the earliest or the latest register are taken back
+    # first, so that one overshooting branch does not undo the others.
+    for {set retry 0} {1} {incr retry} {
+      lassign [clock_register_spread] new_mean new_low new_high
+      set new_total [clock_total_cost]
+      if {$new_high - $new_low < $high - $low - $::clock_spread_tolerance} break
+      if {$new_total < $total && $new_high - $new_low <= $high - $low + $::clock_spread_allowance} break
+      set culprits {}
+      if {$new_total < $total && $retry < $::clock_balance_retries} {
+        foreach change $kept {
+          if {[lindex $change 0] eq "pin"} {
+            set pins [list [lindex $change 1]]
+          } else {
+            set pins [clock_branch_pins [lindex $change 1]]
+          }
+          if {[lsearch -exact $pins $::clock_earliest] >= 0 || [lsearch -exact $pins $::clock_latest] >= 0} {
+            lappend culprits $change
+          }
+        }
+      }
+      if {![llength $culprits]} {
+        if {$trial} {
+          clock_trial_end $trial undo
+          set trial 0
+        } else {
+          foreach change [lreverse $kept] {
+            clock_undo $change
+          }
+          clock_parasitics
+        }
+        set kept {}
+        clock_node_walk
+        clock_node_arrivals
+        puts $out [format "  spread %.4f, outside the window %.3f against %.3f, round taken back" \
+          [expr {$new_high - $new_low}] $new_total $total]
+        break
+      }
+      foreach change $culprits {
         clock_undo $change
+        set kept [lsearch -all -inline -not -exact $kept $change]
       }
       clock_parasitics
       clock_node_walk
       clock_node_arrivals
-      puts $out [format "  spread %.4f, outside the window %.3f against %.3f, round taken back" \
-        [expr {$new_high - $new_low}] $new_total $total]
-      break
+      puts $out [format "  spread %.4f, %d changes at the extremes taken back" [expr {$new_high - $new_low}] [llength $culprits]]
     }
+    clock_trial_end $trial keep
+    if {![llength $kept]} break
   }
   lassign [clock_register_spread] mean low high
   puts $out [format "end: mean %.4f, from %.4f to %.4f, spread %.4f" $mean $low $high [expr {$high - $low}]]

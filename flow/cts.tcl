@@ -26,11 +26,12 @@ set trunk [insert_buffer -buffer_cell $clock_root_cell -load_pins [list [$root g
   -location [list $pin_x $trunk_y] -buffer_name clock_trunk -net_name clock_trunk]
 set_dont_touch [list [$root getName] [$trunk getName]]
 
-# One tree from the root is balanced across the clock gates. Hold is
-# repaired afterwards, instead of by delaying a later tree.
+# one tree from the root, with the tool's own options from its hook
+set clock_tree_options {}
+run_hook clock_tree
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -no_tree_balance
+  {*}$clock_tree_options
 
 run_hook post_cts
 
@@ -45,6 +46,7 @@ estimate_parasitics -placement
 # The repairs below then see the parasitics of the step's trial global
 # route, not the placement estimate.
 source flow/clock_balance.tcl
+run_hook clock_trial
 clock_balance $build/reports/$stage.balance.rpt
 report_clock_arrivals $build/reports/$stage.balanced.clock.rpt
 

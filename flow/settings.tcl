@@ -85,16 +85,17 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
 set clock_cluster_diameter 100
-set clock_max_skew 0.25
 set hold_margin 0.05
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_*}
 set clock_gate_enable_pin GATE
 
 # balance of whole branches after the tree, around the register mean
-set clock_late_margin 0.03
-set clock_early_margin 0.05
-set clock_balance_rounds 8
+set clock_late_margin 0.12
+set clock_early_margin 0.12
+set clock_balance_rounds 12
 set clock_spread_tolerance 0.003
+set clock_balance_retries 4
+set clock_spread_allowance 0.03
 # global_routing or placement
 set clock_balance_parasitics global_routing
 # a lifted branch's own buffer drives a single pin, so it starts at the
