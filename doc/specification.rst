@@ -627,44 +627,45 @@ check, which accepts a synthesized count of up to 1.5 times the setting
 did not count window storage (review finding R6), and the units of this
 specification do not fit in it.
 
-The figures below come from the synthesis of the present RTL with
-``FB_TAPS`` 48, the netlist of the present layout (sha256 ``f06b680d...``,
-Register clock spread at the slow corner). Cells are counted by unit in
-``reports/synth_units.rpt``, which the floorplan stage writes from the
-synthesized netlist before any cell is added (``report_unit_cells``).
-Registers are counted from the synthesis's register list
-``synth/registers.tsv``, and adders from its cell list
-``synth/cell_usage.rpt``.
+The figures below come from the synthesis of the RTL of release 1.1 with
+``FB_TAPS`` 48 (netlist sha256 ``7068a9d7...``), with those of release 1.0
+beside them. Cells are counted by unit in ``reports/synth_units.rpt``,
+which the floorplan stage writes from the synthesized netlist before any
+cell is added (``report_unit_cells``). Registers are counted from the
+synthesis's register list ``synth/registers.tsv``, and adders from its cell
+list ``synth/cell_usage.rpt``.
 
-==================  ==========  ==========  ==========================================
-Unit                Cells       Registers   Largest register groups
-==================  ==========  ==========  ==========================================
-inner SISO          30,630      7,122       forward metric window 3,072, input
-                                            history 1,408, LLR tree 1,256
-outer SISO          20,180      4,774       input rows 2,048, forward metric
-                                            window 1,536
-equalizer           10,252      2,990       coefficients 1,152, sample and decision
-                                            lines 404
-byte packer         5,341       1,068       byte store 1,024
-scheduler           686         203
-interleaver         374         146
-ingress             329         110
-SRAM wrappers       57          50          read data flops (the seven macros
-                                            count as cells)
-top, reset          28          2           reset synchronizer
-total               67,877      16,465
-==================  ==========  ==========  ==========================================
+==================  ==========  ==========  ==========  ==========================================
+Unit                Cells       Cells 1.0   Registers   Largest register groups
+==================  ==========  ==========  ==========  ==========================================
+inner SISO          28,588      30,630      7,229       forward metric window 3,072, input
+                                                        history 1,408, LLR tree 1,256
+outer SISO          19,570      20,180      4,776       input rows 2,048, forward metric
+                                                        window 1,536
+equalizer           10,146      10,252      2,990       coefficients 1,152, sample and decision
+                                                        lines 404
+byte packer         3,697       5,341       1,200       byte store 1,024
+scheduler           686         686         203
+interleaver         369         374         146
+ingress             324         329         110
+SRAM wrappers       57          57          50          read data flops (the seven macros
+                                                        count as cells)
+top, reset          26          28          2           reset synchronizer
+total               63,463      67,877      16,706
+==================  ==========  ==========  ==========  ==========================================
 
-The sign-off's size check counts the same netlist without the seven macros,
-67,870 cells (Whole sign-off of the present layout). The plan of 76,000
-leaves 8,123 cells, 12% of the synthesized count, above it. The
+Release 1.1 removed the hold multiplexers of the 5,504 registers that it
+put behind row gates and added 329 clock gates in all, the one-hot enable
+registers of the rows and the history's two 64-to-1 multiplexers. Release
+1.0's sign-off counted 67,870 cells without the seven macros (record
+Release run 1.0), and the plan of 76,000 left 8,123 cells above it. The
 architecture's count before any RTL was 48,000, and the frozen RTL gave
 67,419 cells (Synthesis and the feedback length). The changes of review
 cases R9 to R12 added the ingress's flush timer, and the other units moved
 by the synthesis of the flat netlist alone.
 
-The equalizer, the inner SISO and the outer SISO alone come to 61,062 cells
-and 14,886 registers, 23,062 cells above the estimate for the whole block.
+The equalizer, the inner SISO and the outer SISO alone come to 58,304 cells
+and 14,995 registers, 20,304 cells above the estimate for the whole block.
 
 * Equalizer. With 24 feedforward and 48 feedback taps it holds 72
   coefficients of 16 bits (1,152 registers, ``u_feedforward.ring`` 384 and
@@ -687,12 +688,12 @@ and 14,886 registers, 23,062 cells above the estimate for the whole block.
   and 24 maxima of four a step, and forms the 32 branch sums of the
   outputs and their four maxima of 16 for the two bits. It keeps one window
   of forward metrics (32 steps of 8 states of 12 bits, 3,072 registers in
-  ``alpha_entry``) and 64 input words of 22 bits (1,408 in ``history``).
-  The window registers load through an enable (``$_DFFE_PP_`` in the
-  register list), which the allowed cells build from a flop and a
-  multiplexer, and every step reads 96 of the 3,072 window bits. Synthesis
-  gives 1,470 full adders and 6,904 AND-OR and multiplexer cells among the
-  30,630.
+  ``g_alpha_row``) and 64 input words of 22 bits (1,408 in
+  ``g_history_row``), both as rows behind clock gates (see `Clock gating
+  and power`_). Every step reads 96 of the 3,072 window bits through a
+  32-to-1 multiplexer and two history words through 64-to-1 multiplexers.
+  In release 1.0 the window registers loaded through an enable, which the
+  allowed cells build from a flop and a multiplexer.
 * Outer SISO. Its recursions run over 4 states with 2 branches and the
   correction table, but its input rows keep four a priori values of 8 bits
   for each step of two windows (2,048 registers in ``g_store``), and its
@@ -726,10 +727,19 @@ utilization on the grid         45.84%
 The outline is a limit of this specification from the RTL freeze on: the die
 area is at most 3,333,000 um\ :sup:`2` (2,307.36 x 1,444.32 um), which is 46%
 utilization of the area that macros and halos leave for the synthesis after
-the changes for R9 to R12. The floorplan script still computes the outline
-from each synthesis, and the floorplan check (``make check-floorplan``)
-fails a die above the limit. A change that needs more area must then fit
-at a higher utilization inside the same outline.
+the changes for R9 to R12. From release 1.1 on, the outline, the macro
+placement and the pins of release 1.0 are held (``die_size`` in the layout
+settings), so that the block drops into the chip's floorplan unchanged. The
+floorplan script still derives an outline from each synthesis, but only as a
+check: it stops if the cells would fill more than 60% of the area that
+macros and halos leave in the held outline, the density at which placement
+was shown to route (review finding R7). The clock gating of release 1.1
+removed the hold multiplexers of 5,504 registers, so the cells now fill
+44.9% of that area (781,486 um\ :sup:`2` with scan flops), where the
+derivation would give a die of 2,294.48 x 1,436.16 um. The floorplan check
+(``make check-floorplan``) fails a die above the limit or off the held
+outline, and with ``OUTLINE_REFERENCE`` naming a routed DEF of release 1.0
+it also compares the die, the macros and the pins with that DEF.
 
 The macros stand in two rows, 60 um apart. The north row (``u_sym0``,
 ``u_sym1``, ``u_ext0``, ``u_ext1``, mirrored MX) has its top edge at 1,401.50
@@ -768,10 +778,108 @@ buffer from the ``clk`` pin up the gap between ``u_sym2`` and ``u_ext2``. The
 fourteen SRAM clock pins belong to the register tree and are balanced to its
 mean insertion delay within 0.2 ns, and the register skew target is 0.3 ns.
 The project's clock report gives both at every corner. Leaf clusters span at
-most 100 um. After the tree is built, whole branches that arrive late or
-early against the register mean are sized up, fed from a higher level or
-delayed, judged on a trial global route, because routing moves branches by
-more than the placement estimate foretells.
+most 100 um. Before the tree is built, each clock gate is placed at the
+centre of the registers that it clocks. After the tree is built and the
+repairs and legalization that follow it, whole branches that arrive more
+than 0.12 ns late or early against the register mean are sized up, fed
+from a higher level or delayed, and an early register whose driver also
+serves registers inside that window gets a delay buffer of its own. Each
+round is judged on a trial global route, because routing moves branches by
+more than the placement estimate foretells, and stands if the spread fell,
+or if less time lies outside the window while the spread grew by at most
+0.03 ns. The builder misjudges the delay behind each clock gate, so with
+the 329 gates of release 1.1 whole gated branches come out early or late in
+their own direction, and this step brings them back (record Power
+recovery).
+
+Clock gating and power
+----------------------
+
+The power goal is at most 128 mW on the testbench's ``workload`` run at
+tt_025C_1v80, counted as sign-off counts it, with 5 mW added for each SRAM.
+Release 1.0 drew 151.2 mW, of which 57.7 mW are the SRAMs' and 93.5 mW the
+logic's (record Power breakdown of release 1.0). A flop of the library that
+is clocked in every cycle draws about 3.4 uW whether its data changes or
+not, and its share of the clock tree 1.5 to 1.9 uW more, so storage that
+loads in few cycles is put behind clock gates.
+
+Every gate is a ``tdec_clock_gate`` with ``scan_en`` as its test enable. Its
+enable pin is driven directly by a flop on the free-running clock, so the
+enable is settled within the flop's clock-to-output time after the edge and
+the gate's latch takes it during the low phase of the clock. The gated
+registers load at the edge that ends the cycle in which the enable is high,
+which is the edge at which they loaded with their hold multiplexers before.
+Gated registers carry no reset (see `Clocking and reset`_).
+
+=====================================  =========  =====  ==================================  ======================
+Gated group                            Registers  Gates  Enable register                     Loads
+=====================================  =========  =====  ==================================  ======================
+inner forward metric window            3,072      32     ``alpha_write``, one-hot, decoded   one row per forward
+(``g_alpha_row[r].entry``)                               from ``stage2_forward_valid`` and   step
+                                                         ``stage2_alpha_address``
+inner input history                    1,408      64     ``history_write``, a one-hot ring   one row per cycle
+(``g_history_row[r].word``)                              that turns in every cycle
+byte packer store                      1,024      128    ``row_write``, one-hot, decoded     one bit per decision
+(``g_store[r].byte_bits``)                               from ``decision_valid`` and
+                                                         ``decision_index[9:3]``
+inner SISO step registers: input       2,146      1      ``busy``                            while a pass runs
+words, branches, LLR tree, window
+read
+outer SISO front, backward and LLR     973        3      ``running`` (``start`` or           while a pass runs
+tree registers                                           ``busy``, one cycle late)
+outer SISO input rows and forward      3,584      96     decoded store and window writes     one row per step
+window (release 1.0)
+equalizer coefficient rings and lines  1,556      5      sequence and update flags           in most cycles
+(release 1.0)
+=====================================  =========  =====  ==================================  ======================
+
+The history's two taps read the rows through 64-to-1 multiplexers of 22
+bits. The forward tap's select counts down by one row in each cycle of the
+data stage (the tap moves 2c + 1 words behind the newest one, and the
+newest word moves one row a cycle), and the backward tap's select is the
+row that the same edge overwrites, whose old word is read. Both selects are
+flops. The byte packer's decisions are written one cycle later than before,
+through the enable register, and each row is read at least 48 cycles after
+its last write (rate 1/4, 146 at rate 1/2), which an assertion in the RTL
+checks.
+
+None of the new gated groups needs a value after reset. Every window row is
+written by the forward recursion before the backward recursion reads it,
+every history row that a tap reads was written in the same pass, every bit
+of an output byte is written by the last pass before the byte leaves, and
+the step registers are read only with ``wr_en`` or ``decision_valid``. The
+equalizer's coefficients are the only gated storage with a reset value, and
+they get it by the write after reset described in `Clocking and reset`_.
+
+The expected saving of each step is the group's power from the record of
+release 1.0, with its share of the clock tree, less what the step adds:
+the gates and enable flops, each clocked in every cycle (about 5 uW each),
+the rows that still load, and the multiplexers. Each step was then measured
+by sign-off's power check on a routed layout.
+
+==============================  ==========  ================================  ========  ==========
+Step                            Group       Added                             Expected  Measured
+==============================  ==========  ================================  ========  ==========
+forward window row gates        15.8 mW     32 gates, 32 flops, one row of    -14 mW    -13.0 mW
+                                            96 flops per step
+history rows                    8.0 mW      64 gates, 76 flops, 2,090         -6 mW     -7.0 mW
+                                            multiplexer bits that switch in
+                                            every cycle
+byte packer row gates           5.3 mW      128 gates, 132 flops              -4 mW     -4.0 mW
+idle gating of both SISOs       15.6 mW     4 gates, 1 flop                   -7.4 mW   -7.4 mW
+==============================  ==========  ================================  ========  ==========
+
+The idle step is counted from the workload's idle cycles: the inner SISO's
+2,146 step registers stand idle in 46% of them and the outer SISO's 973 in
+52%, at about 5 uW a register. The byte packer's step was measured on a
+layout that also had the gates placed at the centre of their registers.
+
+The measured figures come from layouts of each step in turn (record Power
+recovery). The four steps bring the block to 119.7 mW, so the plan's further
+means (the equalizer's rings as rows, the buffering below the gates, the
+SRAM ports' clocks in idle cycles) were not needed. The SRAMs' clock pins
+draw the same energy for every edge whether a port is selected or not, so
+their selects alone would have saved nothing.
 
 Parasitics and margins
 ----------------------
