@@ -63,7 +63,7 @@ synth: $(NETLIST)
 
 # layout stages, each from the previous stage's database
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	@$(call stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(call layout_run,flow/floorplan.tcl))
+	@$(call stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl,$(call layout_run,flow/floorplan.tcl))
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	@$(call logged,$(call layout_run,flow/floorplan.tcl),floorplan)

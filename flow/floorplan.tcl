@@ -124,14 +124,18 @@ puts "scan flops: [swap_scan_flops $block $enable_net]"
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins
-set gap_centre [expr {$west_edge + $first_south_column * ($macro_width + $macro_gap) + $macro_width + $macro_gap / 2.0}]
-place_pin -pin_name $clock_pin -layer $pin_ver_layer -location [list $gap_centre 0] -force_to_die_boundary
-set corner_end [expr {$west_edge + $first_south_column * ($macro_width + $macro_gap) - $macro_halo}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {int($margin_x)}]-[expr {int($corner_end)}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# Pins stand where release 1.0 placed them, so that the block drops into
+# the chip's floorplan unchanged. Release 1.0 placed them by side with the
+# pin placer, which follows the netlist, so a new netlist would move them.
+proc set_pin_box {name layer x1 y1 x2 y2 status} {
+  set term [$::block findBTerm $name]
+  if {$term eq "NULL"} { error "no port $name for a pin" }
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin [[$::db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+  # the database calls the DEF's FIXED status FIRM
+  $pin setPlacementStatus [string map {FIXED FIRM} $status]
+}
+source $pin_positions
 
 # power grid
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power

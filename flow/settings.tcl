@@ -47,11 +47,10 @@ set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
 
 # pins
-set pin_hor_layer met3
-set pin_ver_layer met2
 set west_pins {in_data[*] in_valid in_sync in_cfg}
 set east_pins {out_data[*] out_valid out_start out_status}
 set south_pins {rst_n test_mode scan_en scan_in[*] scan_out[*]}
+set pin_positions flow/pins.tcl
 set clock_pin clk
 
 # power
