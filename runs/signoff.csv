@@ -10,11 +10,11 @@ tdec,exceptions,7
 tdec,hold_slack_ns,0.104447
 tdec,max_delays_ns,5
 tdec,period_ns,11.61
-tdec,power_mw,151.144
+tdec,power_mw,118.594
 tdec,setup_slack_ns,0.169819
-tdec,synth_cells,67870
-tdec,timed_endpoints,66949
-tdec,wire_length_um,3.36124e+06
+tdec,synth_cells,63456
+tdec,timed_endpoints,68606
+tdec,wire_length_um,3.51228e+06
 tdec_eco,bench_block_interval_cycles,8192
 tdec_eco,bench_latency_cycles,15193
 tdec_eco,bench_latency_spread_cycles,0
@@ -26,8 +26,8 @@ tdec_eco,exceptions,7
 tdec_eco,hold_slack_ns,0.104447
 tdec_eco,max_delays_ns,5
 tdec_eco,period_ns,11.61
-tdec_eco,power_mw,150.977
+tdec_eco,power_mw,118.496
 tdec_eco,setup_slack_ns,0.169819
-tdec_eco,synth_cells,67510
-tdec_eco,timed_endpoints,66949
-tdec_eco,wire_length_um,3.36508e+06
+tdec_eco,synth_cells,63940
+tdec_eco,timed_endpoints,68606
+tdec_eco,wire_length_um,3.51914e+06
