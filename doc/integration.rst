@@ -37,8 +37,10 @@ GDS. Its layer numbers are those of the platform's KLayout technology
 (``sky130hd.lyt``). Pin shapes stand on datatype 16 and are copied to the
 drawing datatype 20, so that the chip's wires meet real metal, and the pin
 names are labels on datatype 5 (met2 69, met3 70, met5 72). The outline is
-a rectangle on ``prBoundary`` 235/4. The top cell also holds five
-placement blockages on layer 14/0, which is no layer of the technology.
+a rectangle on ``prBoundary`` 235/4. The GDS holds only layers of the
+kit's layer map: the merge leaves out the placement blockages and the other
+shapes that the DEF and LEF reader draws on layers of its own (design
+review G1).
 
 The timing models are extracted in mode ``func`` from the routed block, on
 the SPEF of their corner and with ``tdec_func.sdc`` less its driving cells,
@@ -52,13 +54,13 @@ The SPEF files are extracted from the routed DEF by OpenRCX with the kit's
 RC rules of their corner and the kit's cut resistances, which is how the
 sign-off extracts them, so chip timing on them agrees with the block's
 sign-off. A net on a single pin, such as an SRAM read output that nothing
-reads, has no wire and no ``*D_NET`` entry (89 nets in the base revision).
+reads, has no wire and no ``*D_NET`` entry (77 nets in the base revision).
 
 The two SDC files are the block's own constraints. The committed ones count
 the port budgets from the mean clock arrival at the block's registers,
 which a helper of the sign-off command finds on the loaded layout. In the
 hand-off copies that helper call is replaced by the register that it picks
-over all three corners, ``u_outer_siso.g_alpha[13].alpha[0]``, as
+over all three corners, ``u_outer_siso.decision_bit``, as
 ``-reference_pin`` on its clock pin, so they read in any SDC reader with the
 netlist linked. For the chip they record the budgets of `Port timing`_.
 
@@ -78,11 +80,10 @@ met4 and met5. The LEF obstructs li1 to met5 over the whole outline, so the
 chip must not route over the block, and its wires reach the pins from
 outside the outline.
 
-The pin assignment is set in the pins section of ``flow/settings.tcl``. The
-positions below are the pin centres in um from the lower left corner, the
-same in the LEF of the layouts of routed DEF sha256 ``26a0a77f...`` and
-``b3ebaa25...``, and the ECO revision keeps every pin (ECO revision
-layout).
+The pins of release 1.1 are those of release 1.0, set from its routed DEF
+(``flow/pins.tcl``), and the floorplan check finds every pin, the die and the
+macros equal to that DEF's. The positions below are the pin centres in um
+from the lower left corner, and the ECO revision keeps every pin.
 
 =======  =======  =========================================  ==================================
 Edge     Layer    Pins                                       Position
@@ -124,14 +125,14 @@ edges, as the static IR analysis assumes.
 =========================================  ============  ============
 Figure                                     Base          ECO
 =========================================  ============  ============
-static IR drop per rail, limit 3%          0.51%         0.51%
-                                           (9.1 mV)      (9.1 mV)
-power on the workload                      151.2 mW      151.0 mW
+static IR drop per rail, limit 3%          0.39%         0.39%
+                                           (6.9 mV)      (6.9 mV)
+power on the workload, limit 128 mW        118.6 mW      118.5 mW
 =========================================  ============  ============
 
-The figures are from the whole sign-off runs of the release run (Release
-run 1.0), on the layouts of routed DEF sha256 ``b3ebaa25...`` (base) and
-``02a55146...`` (ECO).
+The figures are from the whole sign-off runs on the release layouts
+(Release run 1.1), routed DEF sha256 ``3d4f38b8...`` (base) and
+``3d3c6438...`` (ECO). Release 1.0 drew 151.2 mW and 151.0 mW.
 
 The drop is taken with ideal supplies on the 96 met5 pin shapes of each
 rail. The drop of the chip's grid up to these pins adds to the block's own,
@@ -145,9 +146,9 @@ symbol rate) in mode ``func``, and the same port carries the scan clock
 ``scan_clk`` at 25 MHz (40 ns) in mode ``shift``. Both ports of every SRAM
 are clocked by ``clk``. A trunk buffer takes the clock from the pin up the
 gap between ``u_sym2`` and ``u_ext2`` to the root of the one tree, at the
-centre of the band between the SRAM rows. The tree serves the registers and
-the fourteen SRAM clock pins, which are balanced to the registers' mean
-arrival.
+centre of the band between the SRAM rows. The tree serves the registers,
+through 329 clock gates for most of them, and the fourteen SRAM clock pins,
+which are balanced to the registers' mean arrival.
 
 The insertion delay is the mean arrival at the registers from the ``clk``
 pin, which is driven as in the SDC, with the extracted parasitics and
@@ -161,18 +162,19 @@ Corner          Mean (ns)  Registers,        Farthest SRAM   Model tree path,
                            earliest and      pin from the    min and max (ns)
                            latest (ns)       mean (ns)
 ==============  =========  ================  ==============  ================
-ss_100C_1v60    3.983      3.866, 4.131      -0.114          3.747, 4.011
-tt_025C_1v80    2.219      2.149, 2.297      -0.062          2.084, 2.232
-ff_n40C_1v95    1.484      1.426, 1.531      +0.042          1.383, 1.488
+ss_100C_1v60    4.349      4.205, 4.661      -0.256          3.955, 4.522
+tt_025C_1v80    2.412      2.328, 2.566      -0.140          2.196, 2.490
+ff_n40C_1v95    1.603      1.539, 1.691      -0.089          1.464, 1.641
 ==============  =========  ================  ==============  ================
 
 The first three columns are the base revision's clock report in the
-release run (Release run 1.0), on the hand-off SPEF files. The ECO
-revision's report gives the same figures but an earliest register at
-3.869 ns at ss_100C_1v60. The model tree paths, at an ideal clock edge, are
-from the base set's timing models as the hand-off check of the release run
-read them. In the ECO set the earliest path is 3 ps later at ss_100C_1v60
-(3.750 ns) and the others are the same.
+release run (Release run 1.1), on the hand-off SPEF files. The ECO
+revision's report differs by at most 3 ps. The model tree paths are the
+first entries of the ``min_clock_tree_path`` and ``max_clock_tree_path``
+tables of the base set's timing models. At ss_100C_1v60 the registers
+spread over 0.456 ns and the SRAM pin ``u_ext0.u_macro/clk1`` lies 0.256 ns
+before the mean, above the block's own targets of 0.3 and 0.2 ns (release
+notes, Release 1.1). Sign-off's port register skew is 0.162 ns at most.
 
 Port timing
 -----------
@@ -207,18 +209,18 @@ unconstrained.
 =========================================  ==============  ==============
 Slack in the block (ns)                    Base            ECO
 =========================================  ==============  ==============
-setup, func, ss_100C_1v60                  +0.187          +0.187
-hold, func, ff_n40C_1v95                   +0.115          +0.116
-setup, shift, ss_100C_1v60                 +17.13          +17.13
-worst port margin of the timing models,    +2.953          +2.953
+setup, func, ss_100C_1v60                  +0.172          +0.174
+hold, func, ff_n40C_1v95                   +0.088          +0.089
+setup, shift, ss_100C_1v60                 +17.99          +17.99
+worst port margin of the timing models,    +2.699          +2.704
 setup, func, ss_100C_1v60
-worst port margin of the timing models,    +0.113          +0.113
+worst port margin of the timing models,    +0.095          +0.095
 hold, func, ff_n40C_1v95
 =========================================  ==============  ==============
 
-The slacks are from the whole sign-off runs of the release run (Release
-run 1.0), and the port margins from its hand-off checks of both sets, all
-at ``scan_in``. The margins are low by up to the clock tree's spread
+The slacks are from the whole sign-off runs on the release layouts (Release
+run 1.1), and the port margins from the release run's hand-off checks of
+both sets, all at ``scan_in``. The margins are low by up to the clock tree's spread
 (`Hand-off check`_).
 
 Reset and test
@@ -228,13 +230,13 @@ Reset and test
 release is synchronized inside the block by two flops. The first input word
 accepted after a reset is given in :doc:`interface`.
 
-All 16,465 flops are scan flops in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. Every chain holds 1,029 flops except the chain on port 9,
-which holds 1,030, so a load takes 1,030 shift cycles (41.2 us at 25 MHz).
-The lengths are from the scan report of the base revision's layout
-(``reports/scan_chains.rpt``), the same for the layouts of routed DEF
-sha256 ``26a0a77f...`` and ``b3ebaa25...``, and the ECO revision keeps the
-same chains (ECO revision layout).
+All 16,706 flops are scan flops in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Every chain holds 1,044 flops except the chains on ports
+1 and 9, which hold 1,045, so a load takes 1,045 shift cycles (41.8 us at
+25 MHz). The lengths are from the scan report of the base revision's layout
+of release 1.1 (``reports/scan_chains.rpt``), and the ECO revision keeps the
+same chains. The 329 clock gates take ``scan_en`` as their test enable, so
+every gated flop shifts.
 
 ==============  ===============  ======================================================
 Port            Functional       Scan
@@ -283,17 +285,17 @@ layout, so the two differ only inside the block.
 =========================================  ===========================  ===========================
 Item                                       ECO against base             Run
 =========================================  ===========================  ===========================
-ports, pins and their order, outline,      unchanged                    ECO revision layout
+ports, pins and their order, outline,      unchanged                    ECO sign-off (frozen)
 macros, clock tree
-cells added, moved                         81, 0                        ECO revision layout
-extrinsic register to page write           7.228 to 5.190 ns            ECO revision layout
-register, setup slack at ss
-other slack of the block, latency,         unchanged                    ECO revision layout
-schedule, scan chains
-clock arrivals                             within 0.4 ps                ECO revision layout
-port arcs of the timing models             same arcs, every table       sets of routed DEF
-                                           value within 2.5 ps          ``b3ebaa25...``,
-                                                                        ``02a55146...``
+cells added, moved                         78 and 10 fill, 0            ECO stage of the release run
+extrinsic register to page write           +2.862 ns in the ECO         ECO stage of the release run
+register, setup slack at ss                stage's report
+other slack of the block, latency,         unchanged                    ECO sign-off, route and ECO
+schedule, scan chains                                                   stage reports
+clock arrivals                             within 3 ps                  clock reports of the release
+                                                                        run
+port margins of the timing models          within 5 ps                  hand-off checks of the
+                                                                        release run
 decoded data                               fewer bit errors where five  specification, ECO revision
                                            iterations do not correct
                                            every block
@@ -320,9 +322,9 @@ recursion-equivalence`` writes it into the set of the build folder.
 Revision   Verdict                    Run
 =========  =========================  ==========================================
 base       ``RECURSION EQUIVALENT``   hand-off check of the base set in the
-                                      release run (``b3ebaa25...``)
+                                      release run of 1.1 (``3d4f38b8...``)
 ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set in the
-                                      release run (``02a55146...``)
+                                      release run of 1.1 (``3d3c6438...``)
 =========  =========================  ==========================================
 
 Hand-off check
@@ -372,7 +374,11 @@ cannot read or on a crash (``HANDOFF ERROR``). ``make handoff-check-demo``
 copies the base set to ``build/handoff-demo``, moves the LEF pin
 ``in_valid`` 5 um north and drops one net from the tt_025C_1v80 SPEF, and
 requires exit 1 with both misses. It then garbles a line of the
-ff_n40C_1v95 timing model and requires exit 2.
+ff_n40C_1v95 timing model and requires exit 2, and last it puts the
+layout's placement blockages back into a copy of the GDS on layer 14/0,
+which is no layer of the technology, and requires exit 1 with that miss.
+Every layer of the GDS, in every cell, must be one of the kit's layer map
+(``sky130A.lyp``).
 
 =========  ==========================================  ===============================
 Set        Result                                      Run
@@ -383,7 +389,6 @@ ECO        ``HANDOFF PASS``, nothing left unopened     ``make eco-handoff-check`
                                                        the release run
 =========  ==========================================  ===============================
 
-The 89 single-pin nets without parasitics and the five blockages on layer
-14/0 are listed as notes. Before the hand-off SDC files named their
+The 77 single-pin nets without parasitics are listed as notes. Before the hand-off SDC files named their
 reference register, both sets failed with two misses, because the SDC files
 sourced the sign-off tool's helper.

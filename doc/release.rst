@@ -1,3 +1,173 @@
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 of ``tdec`` is commit 205086b (tag ``release-1.1``). Its
+release run built commit 1ac4c31, which differs from 205086b only in the
+sign-off record of the figures (``runs/signoff.csv``). It lowers the power on the
+testbench's workload from 151.2 mW to 118.6 mW (goal: at most 128 mW)
+without changing the function, the latency of 15,193 cycles, the outline,
+the macros or the pins, and it makes the ECO revision ``tdec_eco`` again on
+the new base layout from the same scaler change. Commits after 205086b
+only bring the documents and run records up to date with the release run.
+Release 1.0 (commit 7fc01d9) still builds from its own commit.
+
+The base revision is signed off: its whole sign-off on the release layout
+gives SIGNOFF PASS with the locked limits of release 1.1, power goal
+included. The ECO revision is not: its whole sign-off gives SIGNOFF FAIL on
+the electrical check alone. One cell that the ECO stage added
+(``u_inner_siso.u_scale2._41_``) drives 46.7 fF with a slew of 1.642 ns at
+ss_100C_1v60, over its limits of 40.3 fF and 1.49 ns, and the pin that it
+drives in the interleaver sees the same slew over its limit of 1.5 ns. The
+ECO stage places and routes the scaler's cells but does not repair the
+slew and capacitance limits of the nets that it adds. The other 30 checks
+of the ECO run pass, including the power (118.5 mW), the frozen items and
+the ECO's limits (78 cells added, none moved).
+
+The release run, ``make signoff`` once from a fresh clone of 1ac4c31 with an
+empty build folder, rebuilt both revisions to GDS and their hand-off sets
+and ran the project's own checks. The base revision's whole sign-off in it
+failed on its record check alone, because the committed record still held
+the figures of release 1.0, and the ECO revision's was stopped for the same
+cause. The record was renewed from the release layouts (205086b) and the
+whole sign-off of each revision was run again on the release run's build
+folder (record Release run 1.1).
+
+What changed from 1.0
+---------------------
+
+* Clock gates on the decoders' storage (specification, Clock gating and
+  power): row gates on the inner SISO's forward metric window (32) and on
+  its input history (64, rebuilt as rows with 64-to-1 taps), byte-row gates
+  on the byte packer's store (128), and idle gates on the step registers of
+  both SISOs (4), 329 gates in all with those of release 1.0. Every new gate
+  is a ``tdec_clock_gate`` with ``scan_en`` as its test enable and its
+  enable from a flop on the free-running clock. The byte packer writes each
+  decision one cycle later, behind its row's enable flop. 5,504 registers
+  lost their hold multiplexers, and the synthesized cells fell from 67,870
+  to 63,456.
+* The outline, the macro placement and the pins of release 1.0 are held.
+  The pins are set from release 1.0's routed DEF, because the pin placer
+  follows the netlist and had moved 49 of 62 pins. The cells fill 44.9% of
+  the area that macros and halos leave (45.8% in 1.0).
+* Clock structure. Each gate is placed at the centre of its registers
+  before the tree is built. The balance after the tree works on a window of
+  0.12 ns, delays single early registers, keeps a round when the spread
+  falls, and takes rounds back exactly in the router's trials. The tree's
+  skew limit of 0 keeps the later repairs off the tree.
+* Gating checks. Setup and hold at every gate's enable are reported by mode
+  and corner in the route stage and the views, and an untimed gate fails
+  the stage.
+* GDS. The merge leaves out layers that the technology does not define, so
+  the five placement blockages on layer 14/0 (and 33 shapes that the DEF
+  and LEF reader drew on layer 4/5 in eleven cell views) are gone (design
+  review G1). The hand-off check fails a GDS that holds such a layer.
+* ``make power-check`` runs sign-off's power check alone and splits the
+  power by kind, unit and register group (``flow/power_breakdown.py``).
+
+Layouts
+-------
+
+==========  ==========================  ==========================  ===========
+Revision    Routed DEF sha256           Routed netlist sha256       Sign-off
+==========  ==========================  ==========================  ===========
+base        ``3d4f38b8...``             ``85623b8e...``             SIGNOFF PASS
+ECO         ``3d3c6438...``             ``9eee7017...``             SIGNOFF FAIL (electrical)
+==========  ==========================  ==========================  ===========
+
+The working build of commit 1ac4c31 gave the same routed DEF as the
+release run.
+
+Power
+-----
+
+=============================  ==========  ==========  ==========
+Kind (mW)                      1.0         1.1 base    1.1 ECO
+=============================  ==========  ==========  ==========
+registers                      51.10       27.13       27.09
+clock tree                     22.52       14.26       14.27
+combinational                  17.73       17.29       17.22
+other buffers                  2.08        2.19        2.19
+SRAM (Liberty)                 22.73       22.73       22.73
+SRAM (limits' allowance)       35.00       35.00       35.00
+total                          151.16      118.59      118.50
+=============================  ==========  ==========  ==========
+
+The split is ``flow/power_breakdown.py`` on sign-off's instance table of
+each run: release 1.0's release run, the base revision's whole sign-off on
+the release layout, and the ECO revision's power check that renewed its
+record (records Power breakdown of release 1.0 and Release run 1.1).
+
+Misses and open items
+---------------------
+
+Misses of release 1.1, which fail ``make signoff`` as listed steps:
+
+* ECO revision, electrical check: the slew and capacitance of one net that
+  the ECO adds, as above. The fix is a repair of the limits of the added
+  nets in the ECO stage, which was not made for this release.
+
+* Register clock spread at ss_100C_1v60. The clock report gives 0.456 ns
+  (ECO 0.455 ns) against the target of 0.3 ns, and the SRAM clock pin
+  ``u_ext0.u_macro/clk1`` 0.256 ns early against the limit of 0.2 ns. At
+  tt_025C_1v80 (0.238 ns, SRAM 0.140 ns) and ff_n40C_1v95 (0.152 ns, 0.089
+  ns) both targets are met. The tree builder misjudges the delay behind the
+  329 gates, and the balance step could not bring the latest branches (the
+  outer SISO's window rows) closer (record Power recovery). Sign-off's own
+  clock checks pass: port register skew 0.162 ns at most (limit 0.5 ns)
+  and clock slew 131.9 ps (limit 150 ps).
+
+Open items carried from 1.0 or new:
+
+* Mutants. Of 30 mutants over all modules 28 are caught (93%), and of 20
+  in control logic 17 (85%). Survivors 4, 10, 93 and 108 correspond to
+  1.0's survivors and are unobservable at the ports by a reading of the RTL.
+  Survivor 98 makes one bit of byte row 45 take every decision written to
+  its row; the row's bits are written in a fixed order and that bit is
+  written last, so it ends with its own decision, which is a reading of the
+  RTL and not a proof.
+* RTL equivalence. 13 of 50,361 compare points rest on 20,000 random cycles
+  instead of a proof (``u_equalizer.u_feedback.group_sum``).
+* Test mode. The equivalence checks hold ``test_mode`` and ``scan_en`` at
+  0, so the reset bypass and the gates' test enables are covered by the
+  scan shift simulation only, not proved.
+* Fault tests on the whole netlist, the outer recursion's RTL proof by
+  register names, the order check on the RTL only, the timing models of
+  mode ``func`` only, the hand-off SDC's single reference register, DRC
+  without metal density and with the SRAMs as black boxes, and glitch power
+  are as in release 1.0 (below). The recursion and ECO fault runs were not
+  repeated on the layouts of 1.1.
+* The ECO stage's own report has no gating line; the ECO revision's views
+  and sign-off time every gate.
+* The testbench takes 40 s for its twelve runs with the gates in the RTL,
+  about twice as long as before, which sign-off notes as slowing the gate
+  simulation and mutants.
+* Size. 63,456 cells against the requirements' estimate of about 38,000,
+  within the size check of 1.5 times the planned 76,000.
+* The plan's further means (the equalizer's rings as rows, the buffering
+  below the gates, the SRAM ports in idle cycles) were not built, because
+  the four steps met the goal.
+
+Run and not run
+---------------
+
+Run at the release commits: the release run and the two whole sign-off
+runs above, the renewal of the record (``--only
+size,constrained,routing,power --record`` on both revisions), and
+``.ci/run`` from a clean clone of 205086b with an empty ``HOME`` (``make
+ci``: 7 passed, 0 failed). Run on the release run's build folder after it:
+the floorplan check against release 1.0's routed DEF (die, 7 macros and 62
+pins equal) and ``make handoff-check-demo`` (exit 1, 2 and 1 as required).
+Run on working layouts before the release run: the power check of each
+step and the clock tree variants of the record Power recovery.
+
+Not run: the recursion and ECO fault runs on the layouts of 1.1, any timing
+of the block inside a chip, a gate-level simulation with back-annotated
+delays, a current-density check, and any measurement of silicon.
+
 Release 1.0
 ===========
 

@@ -787,10 +787,13 @@ serves registers inside that window gets a delay buffer of its own. Each
 round is judged on a trial global route, because routing moves branches by
 more than the placement estimate foretells, and stands if the spread fell,
 or if less time lies outside the window while the spread grew by at most
-0.03 ns. The builder misjudges the delay behind each clock gate, so with
-the 329 gates of release 1.1 whole gated branches come out early or late in
-their own direction, and this step brings them back (record Power
-recovery).
+0.03 ns, and each round runs as a trial that can be taken back exactly.
+The builder misjudges the delay behind each clock gate, so with the 329
+gates of release 1.1 whole gated branches come out early or late in their
+own direction. The step brings them closer, but on the release layout of
+1.1 the routed spread at ss_100C_1v60 stays above the 0.3 ns target and
+one SRAM clock pin more than 0.2 ns from the mean, while tt_025C_1v80 and
+ff_n40C_1v95 meet both (records Power recovery and Release run 1.1).
 
 Clock gating and power
 ----------------------
@@ -875,11 +878,14 @@ The idle step is counted from the workload's idle cycles: the inner SISO's
 layout that also had the gates placed at the centre of their registers.
 
 The measured figures come from layouts of each step in turn (record Power
-recovery). The four steps bring the block to 119.7 mW, so the plan's further
-means (the equalizer's rings as rows, the buffering below the gates, the
-SRAM ports' clocks in idle cycles) were not needed. The SRAMs' clock pins
-draw the same energy for every edge whether a port is selected or not, so
-their selects alone would have saved nothing.
+recovery). The four steps bring the block to 119.7 mW, and the release
+layout of 1.1, with its clock balance and the pins of release 1.0, draws
+118.6 mW in the base revision and 118.5 mW in the ECO revision (record
+Release run 1.1). The plan's further means (the equalizer's rings as
+rows, the buffering below the gates, the SRAM ports' clocks in idle cycles)
+were not needed. The SRAMs' clock pins draw the same energy for every edge
+whether a port is selected or not, so their selects alone would have saved
+nothing.
 
 Parasitics and margins
 ----------------------

@@ -106,14 +106,45 @@ and were left out:
 * the router's repair of the routed tree by skew alone (its first round
   made no gain and was undone).
 
-The routed spread at ss_100C_1v60 stays 0.056 ns above the target of
-0.3 ns. The tree stage's balance reaches 0.288 ns on the trial global
+On that layout the routed spread at ss_100C_1v60 stayed 0.056 ns above
+the target of 0.3 ns. The tree stage's balance reaches 0.288 ns on the trial global
 route, but the routed tree comes out wider by about 0.07 ns in every
 variant, and its tails are then spread over many groups, not one. The
 spread at tt_025C_1v80 (0.220 ns) and ff_n40C_1v95 (0.165 ns) and the SRAM
-clock pins (0.152 ns at most) meet their targets. Sign-off's own clock
+clock pins (0.142 ns at most) met their targets. Sign-off's own clock
 checks (port register skew at most 0.5 ns, clock slew) do not depend on
 this target.
+
+Pins
+----
+
+The hand-off check of the layout with all four steps compared the die,
+the macros and the pins with the routed DEF of release 1.0 (``make
+check-floorplan OUTLINE_REFERENCE=...``) and found 49 of 62 pins moved,
+although the die and the macros were the same. The pin placer places each
+side's pins by the netlist, and the gated RTL changed the netlist. The
+floorplan now sets every pin from the shapes of release 1.0's routed DEF
+(``flow/pins.tcl``, written by ``flow/pin_positions.py``), and the check
+then found no pin moved. The layouts in the tables above were made before
+this change; the release layout's own figures are in the record Release
+run 1.1.
+
+With the pins of release 1.0 the layout changed, and its clock came out
+worse: the tree stage's balance ended at 0.402 ns and stopped there, because
+the latest registers (the outer SISO's window rows, behind gates already at
+the largest size) could neither be sized up nor fed from higher up, and the
+clock report read::
+
+  corner         registers    mean     min     max  spread      late spread SRAM off      SRAM pin
+  ss_100C_1v60       16706   4.349   4.205   4.661   0.456 FAIL       0.479   -0.256 FAIL u_ext0.u_macro/clk1
+  tt_025C_1v80       16706   2.412   2.328   2.566   0.238 PASS       0.250   -0.140 PASS u_ext0.u_macro/clk1
+  ff_n40C_1v95       16706   1.603   1.539   1.691   0.152 PASS       0.160   -0.089 PASS u_ext0.u_macro/clk1
+
+A window of 0.08 ns took the tree stage to 0.363 ns but gave 0.441 ns
+routed, with the SRAM pin 0.279 ns early, and a window of 0.12 ns early
+and 0.06 ns late gave 0.443 ns at the tree stage. Neither was taken, and
+the register spread and the SRAM pin at ss_100C_1v60 stay open misses of
+release 1.1.
 
 What was not done
 -----------------

@@ -1,22 +1,42 @@
 Runs
 ====
 
-Three layouts decided things so far. The first was built by ``make`` at
+Four layouts decided things so far. The first was built by ``make`` at
 commit 15f82a9 from the RTL frozen at f76b0fa (routed DEF sha256
 ``9ff0db34...``). The second was built by ``make`` at commit 0249507, after
 the changes of review cases R9 to R12 and the clock balance step (routed
 DEF sha256 ``26a0a77f...``). The third, the release layout, is built by
 ``make`` at commit 7fc01d9 (release 1.0), after the routed stages moved to
 the kit's extraction rules (routed DEF sha256 ``b3ebaa25...``, ECO
-``02a55146...``). The flow rebuilds byte-identical results from the same
-commit, so the stage reports of any build folder made from it hold these
+``02a55146...``). The fourth, the layout of release 1.1, is built by
+``make`` at commit 1ac4c31, with the clock gating and the pins of release
+1.0 (routed DEF sha256 ``3d4f38b8...``, ECO ``3d3c6438...``). The flow
+rebuilds byte-identical results from the same commit, so the stage reports of any build folder made from it hold these
 figures. Setup slack is at ss_100C_1v60 and hold slack the worst of the
 three corners, both in mode ``func``.
 
 Table of runs
 -------------
 
-Release layout, commit 7fc01d9:
+Release 1.1 layout, commit 1ac4c31:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+synthesis       ideal, by fanout   -2.961    -2,157.6    \-        \-         \-     2.100       15
+placement       placement          0.353     0.000       0.044     86         \-     2.263       15
+clock tree      trial global       0.357     0.000       0.064     \-         \-     2.308       15
+                route
+global route    global routes      0.142     0.000       0.076     271        \-     2.309       15
+route           router's, kit max  0.130     0.000       0.091     \-         0      2.309       15
+views           OpenRCX            0.173     0.000       0.088     \-         \-     \-          15
+sign-off        sign-off's own     0.1724    0.000       0.0880    \-         0      2.281       15
+ECO stage       router's, kit max  0.132     0.000       0.091     \-         0      \-          15
+ECO sign-off    sign-off's own     0.1737    0.000       0.0886    \-         0      2.281       15
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+Release 1.0 layout, commit 7fc01d9:
 
 ==============  =================  ========  ==========  ========  =========  =====  ==========  ========
 Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
@@ -109,6 +129,13 @@ Record                  Content
                         recursion and ECO checks on faulty copies
 12-release              release 1.0: ``make signoff`` from a fresh clone,
                         both whole sign-off runs and the project's checks
+13-power-breakdown      power of release 1.0 by kind, unit and register
+                        group, with each group's share of the clock tree
+14-power-recovery       the clock gating steps, each on a routed layout
+                        with sign-off's power check; the clock tree fixes
+15-release-1.1          release 1.1: ``make signoff`` from a fresh clone,
+                        the sign-off record renewed, both whole sign-off
+                        runs and the project's checks
 ======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
@@ -117,5 +144,7 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-None on the release layout. The open weaknesses are listed in the release
-notes (``doc/release.rst``).
+On the release 1.1 layout, the register clock spread at ss_100C_1v60
+(0.456 ns against 0.3 ns) and the SRAM clock pin ``u_ext0.u_macro/clk1``
+(0.256 ns from the mean against 0.2 ns), in both revisions. The open
+weaknesses are listed in the release notes (``doc/release.rst``).
