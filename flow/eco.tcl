@@ -251,6 +251,49 @@ foreach net [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
+
+# The placement's estimate reads the scaler's long outputs below their
+# routed load, so a cell that passed the repair above can break the slew and
+# capacitance limits once routed. A second repair reads the new global
+# routes, and the wires of every net that touches a cell added in it are
+# routed anew.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set before_second [dict create]
+foreach inst [$block getInsts] {
+  dict set before_second [$inst getName] [[$inst getMaster] getName]
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+repair_design -slew_margin $slew_margin
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set second_cells 0
+set second_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_second $name]} {
+    incr second_cells
+  } elseif {[dict get $before_second $name] ne [[$inst getMaster] getName]} {
+    incr second_resized
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "second repair on the global routes: $second_cells cells added, $second_resized resized"
+global_route -end_incremental
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $build/reports/$stage.drc.rpt -or_seed $route_seed
 
@@ -261,6 +304,7 @@ check_placement
 check_antennas -report_file $build/reports/$stage.antenna.rpt
 
 report_stage $stage 1 routed
+set untimed_gates [report_gating_corners $build/reports/$stage.corners.rpt func]
 
 # paths through the scalers at every corner
 set through {}
@@ -339,3 +383,6 @@ close $out
 write_db $build/route.odb
 write_def $build/route.def
 write_verilog $build/route.v
+if {$untimed_gates} {
+  error "$untimed_gates clock gates without a timed enable, see $build/reports/$stage.corners.rpt"
+}
