@@ -1,13 +1,14 @@
 # The tree builder balances the branches behind clock gates against the
 # free-running ones only coarsely. After the tree is built, each branch that
-# arrives late as a whole is sized up or fed from one level higher through a
-# buffer of its own, each branch that arrives early as a whole gets one more
+# arrives late as a whole is sized up, sized up inside where its top has the
+# largest cell already, or fed from one level higher through a buffer of its
+# own, each branch that arrives early as a whole gets one more
 # buffer, and an early register whose driver also serves registers in the
 # window gets a buffer of its own. Branches are found from the clock port
 # down, so the step needs no instance names. The changes of a round are
 # timed together, and a change is taken back if its branch did not come
 # closer to the window around the register mean or went beyond the spread
-# that the round started with.
+# that the round started with. The SRAM clock pins follow the registers.
 
 proc clock_node_walk {} {
   set registers [dict create]
@@ -216,6 +217,27 @@ proc clock_size {node} {
   return [list size $node $master]
 }
 
+# A late branch whose top already has the largest cell of its family, such
+# as a clock gate, is sped up inside: the nodes of the first level below it
+# that has a cell left to size are all sized up, each a change of its own.
+proc clock_size_within {node} {
+  set level [clock_node_children $node]
+  while {[llength $level]} {
+    set changes {}
+    foreach child $level {
+      set change [clock_size $child]
+      if {$change ne ""} { lappend changes $change }
+    }
+    if {[llength $changes]} { return $changes }
+    set next {}
+    foreach child $level {
+      lappend next {*}[clock_node_children $child]
+    }
+    set level $next
+  }
+  return {}
+}
+
 # The node moves from its parent's net to the net that feeds the parent,
 # behind a buffer of its own placed at the parent. The buffer drives one
 # pin, so it is faster than the shared parent. It starts as the weakest
@@ -285,13 +307,95 @@ proc clock_pin_cost {pin} {
 # placement estimate says, and the global routes foretell this, so the step
 # can time the tree on a trial global route and route each round's changes
 # again.
+#
+# On a routed layout, each round's changes are placed, routed in detail
+# and extracted again by the router's own command for edits, so that the
+# arrivals are those of the routes. Its hook returns the router's
+# violations after the edits.
+proc clock_routed_edits {} {
+  if {![llength [info commands clock_edits_follow]]} {
+    error "the balance on routes needs the router's command for edits (hook clock_trial)"
+  }
+  set ::clock_routed_violations [clock_edits_follow \
+    [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer -or_seed $::route_seed] \
+    [list -ext_model_file $::routed_rc_rules]]
+}
+
 proc clock_parasitics {} {
-  if {$::clock_balance_parasitics eq "global_routing"} {
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-  } else {
-    estimate_parasitics -placement
+  switch $::clock_balance_parasitics {
+    global_routing {
+      global_route -end_incremental -allow_congestion
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+    }
+    routed {
+      clock_routed_edits
+    }
+    placement {
+      estimate_parasitics -placement
+    }
+    default {
+      error "clock_balance_parasitics: $::clock_balance_parasitics"
+    }
+  }
+}
+
+# SRAM clock pins by full name
+proc clock_sram_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] -filter "name =~ clk*"] {
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
+}
+
+# An SRAM clock pin that arrives earlier than the window around the register
+# mean gets a buffer of its own in front of the pin, placed at the pin, and
+# keeps it only if the pin comes closer to the mean. The registers are
+# balanced first, so that their mean is the one that the pins meet.
+proc clock_balance_srams {out} {
+  for {set round 1} {$round <= $::clock_sram_rounds} {incr round} {
+    set mean [lindex [clock_register_spread] 0]
+    set changes {}
+    foreach pin [clock_sram_pins] {
+      set arrival [clock_pin_arrival $pin]
+      if {$arrival >= $mean - $::clock_early_margin} continue
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $::clock_lift_cell -load_pins [list $pin] \
+        -location $location -buffer_name clock_sram_delay -net_name clock_sram_delay]
+      lappend changes [list $pin [$buffer getName] $arrival]
+    }
+    if {![llength $changes]} {
+      puts $out "SRAM round $round: no SRAM clock pin before the window"
+      break
+    }
+    clock_parasitics
+    clock_node_walk
+    clock_node_arrivals
+    set new_mean [lindex [clock_register_spread] 0]
+    set kept 0
+    set undone 0
+    foreach change $changes {
+      lassign $change pin buffer before
+      set after [clock_pin_arrival $pin]
+      if {abs($after - $new_mean) < abs($before - $mean) - 1e-4} {
+        incr kept
+        puts $out [format "SRAM round %d: %s from %.4f to %.4f, mean %.4f, kept" $round $pin $before $after $new_mean]
+      } else {
+        clock_remove $buffer
+        incr undone
+        puts $out [format "SRAM round %d: %s from %.4f to %.4f, mean %.4f, taken back" $round $pin $before $after $new_mean]
+      }
+    }
+    if {$undone} {
+      clock_parasitics
+      clock_node_walk
+      clock_node_arrivals
+    }
+    flush $out
+    if {!$kept} break
   }
 }
 
@@ -305,6 +409,10 @@ proc clock_balance {log} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
     global_route -start_incremental
+  } elseif {$::clock_balance_parasitics eq "routed"} {
+    # the first call opens the router's session of edits and extracts
+    set ::clock_routed_violations ""
+    clock_routed_edits
   }
   clock_node_walk
   clock_node_arrivals
@@ -330,7 +438,20 @@ proc clock_balance {log} {
       set parent [dict get $::clock_parent $node]
       if {[dict exists $parents $parent]} continue
       set change [clock_size $node]
-      if {$change eq ""} { set change [clock_lift $node] }
+      if {$change ne ""} {
+        lappend changes [list $change [clock_cost $node]]
+        dict set parents $parent 1
+        continue
+      }
+      set inside [clock_size_within $node]
+      if {[llength $inside]} {
+        foreach change $inside {
+          lappend changes [list $change [clock_cost [lindex $change 1]]]
+        }
+        dict set parents $parent 1
+        continue
+      }
+      set change [clock_lift $node]
       if {$change ne ""} {
         lappend changes [list $change [clock_cost $node]]
         dict set parents $parent 1
@@ -443,12 +564,16 @@ proc clock_balance {log} {
     clock_trial_end $trial keep
     if {![llength $kept]} break
   }
+  clock_balance_srams $out
   lassign [clock_register_spread] mean low high
   puts $out [format "end: mean %.4f, from %.4f to %.4f, spread %.4f" $mean $low $high [expr {$high - $low}]]
   puts $out "  earliest $::clock_earliest"
   puts $out "  latest $::clock_latest"
+  if {$::clock_balance_parasitics eq "routed"} {
+    puts $out "router violations after the last edits: $::clock_routed_violations"
+  }
   close $out
-  if {$::clock_balance_parasitics eq "global_routing"} {
+  if {$::clock_balance_parasitics in {global_routing routed}} {
     global_route -end_incremental -allow_congestion
   }
 }

@@ -19,6 +19,20 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 
 # repairs on the routes place cells too, with the same room beside tie cells
 set_placement_padding -masters $tie_master -left 1 -right 1
+
+# The clock balance of the tree stage once more, on the extracted routes:
+# the routed tree comes out up to 0.1 ns wider than the trial global route
+# foretold, differently for each branch.
+set_cut_resistances
+source flow/clock_balance.tcl
+set clock_balance_parasitics routed
+set clock_balance_rounds $clock_routed_rounds
+set clock_late_margin $clock_routed_late_margin
+set clock_early_margin $clock_routed_early_margin
+run_hook clock_trial
+clock_balance $build/reports/$stage.balance.rpt
+report_clock_arrivals $build/reports/$stage.balanced.clock.rpt
+
 run_hook post_route
 
 # fill, then the checks of the finished layout

@@ -95,7 +95,15 @@ set clock_balance_rounds 12
 set clock_spread_tolerance 0.003
 set clock_balance_retries 4
 set clock_spread_allowance 0.03
-# global_routing or placement
+# rounds of the SRAM clock pins after the registers
+set clock_sram_rounds 3
+# the balance on the routed layout, in the route stage: its window is
+# narrower, since the router's extraction reads the spread about 0.03 ns
+# below the kit's extractor that the views and sign-off take
+set clock_routed_rounds 10
+set clock_routed_late_margin 0.10
+set clock_routed_early_margin 0.10
+# global_routing or placement in the tree stage; the route stage sets routed
 set clock_balance_parasitics global_routing
 # a lifted branch's own buffer drives a single pin, so it starts at the
 # weakest cell of its family
