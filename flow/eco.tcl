@@ -231,12 +231,39 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
+# Repair of slew and capacitance on the nets that the ECO made or changed
+# alone: every other net is held untouched meanwhile, since the estimates
+# find violations on base nets that their routes do not have.
+proc eco_repair {} {
+  set eco_nets [dict create]
+  foreach net $::changed_nets {
+    dict set eco_nets [$net getName] 1
+  }
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { dict set eco_nets [$net getName] 1 }
+    }
+  }
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $eco_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design -slew_margin $::slew_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "repair on [dict size $eco_nets] nets of the ECO, [llength $held] others held"
+}
+
 # The scaler's small cells drive the long wires to the page multiplexers
-# that the registers drove before. Repair finds violations on the new nets
-# alone, because the base revision had none, and its buffers are placed
-# with the rest still locked.
+# that the registers drove before. Its buffers are placed with the rest
+# still locked.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+eco_repair
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -266,7 +293,7 @@ foreach inst [$block getInsts] {
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
-repair_design -slew_margin $slew_margin
+eco_repair
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
