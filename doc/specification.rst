@@ -783,17 +783,28 @@ centre of the registers that it clocks. After the tree is built and the
 repairs and legalization that follow it, whole branches that arrive more
 than 0.12 ns late or early against the register mean are sized up, fed
 from a higher level or delayed, and an early register whose driver also
-serves registers inside that window gets a delay buffer of its own. Each
-round is judged on a trial global route, because routing moves branches by
-more than the placement estimate foretells, and stands if the spread fell,
-or if less time lies outside the window while the spread grew by at most
+serves registers inside that window gets a delay buffer of its own. A late
+branch whose top already has the largest cell of its family, such as a
+clock gate, is sped up inside instead: the first level below it that can
+still be sized is sized up, one step a round. Each round is
+judged on a trial global route, because routing moves branches by more
+than the placement estimate foretells, and stands if the spread fell, or
+if less time lies outside the window while the spread grew by at most
 0.03 ns, and each round runs as a trial that can be taken back exactly.
+After the registers, an SRAM clock pin that arrives earlier than the window
+gets a buffer of its own in front of the pin. The same balance runs again
+in the route stage on the routed layout, with each round's changes placed,
+routed and extracted, on a window of 0.10 ns, because the routed tree
+differs from the trial global route by up to 0.1 ns, branch by branch.
+
 The builder misjudges the delay behind each clock gate, so with the 329
-gates of release 1.1 whole gated branches come out early or late in their
-own direction. The step brings them closer, but on the release layout of
-1.1 the routed spread at ss_100C_1v60 stays above the 0.3 ns target and
-one SRAM clock pin more than 0.2 ns from the mean, while tt_025C_1v80 and
-ff_n40C_1v95 meet both (records Power recovery and Release run 1.1).
+gates whole gated branches come out early or late in their own direction.
+The latest are the outer SISO's window rows, whose 48 registers a row lie
+along 1,000 um of the east edge behind three buffer levels. With the
+balance on the routes, the register spread at ss_100C_1v60 is within the
+0.3 ns target by about 0.01 ns (record ECO limits and clock balance);
+release 1.1, without it, missed the target there (0.456 ns) and the SRAM
+pin limit (0.256 ns).
 
 Clock gating and power
 ----------------------
