@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--input", required=True, help="input port of the module")
     parser.add_argument("--output", required=True, help="output port of the module")
+    parser.add_argument("--repeaters", default=r"sky130_fd_sc_hd__(buf|clkbuf)_\d+",
+                        help="cells that may stand between the register and the scaler")
     args = parser.parse_args()
 
     outputs = output_pins(args.liberty)
@@ -80,9 +82,6 @@ def main():
         if master not in outputs:
             sys.exit(f"{instance}: cell {master} is not in {args.liberty}")
 
-    driven = {net for master, _, pins in site for pin, net in pins if pin in outputs[master]}
-    read = {net for master, _, pins in site for pin, net in pins if pin not in outputs[master]}
-
     # every outside input is a bit of the register
     register_bits = {}
     flop = re.compile(re.escape(args.register) + r"\[(\d+)\]\$\w+$")
@@ -92,6 +91,32 @@ def main():
             for pin, net in pins:
                 if pin in outputs.get(master, ()) and pin == "Q":
                     register_bits[net] = int(found.group(1))
+
+    # A buffer that a repair put between a register bit and the scaler
+    # joins the site, and so does a buffer ahead of it; any other driver of
+    # an outside input fails below.
+    repeater = re.compile(args.repeaters)
+    drivers = {}
+    for master, instance, pins in cells:
+        for pin, net in pins:
+            if pin in outputs.get(master, ()):
+                drivers[net] = (master, instance, pins)
+    buffers = 0
+    while True:
+        driven = {net for master, _, pins in site for pin, net in pins if pin in outputs[master]}
+        read = {net for master, _, pins in site for pin, net in pins if pin not in outputs[master]}
+        joined = False
+        for net in sorted(read - driven):
+            if net in register_bits or net not in drivers:
+                continue
+            cell = drivers[net]
+            if repeater.fullmatch(cell[0]) and cell not in site:
+                site.append(cell)
+                buffers += 1
+                joined = True
+        if not joined:
+            break
+
     renames = {}
     for net in sorted(read - driven):
         if net not in register_bits:
@@ -120,7 +145,7 @@ def main():
             connections = ", ".join(f".{pin}({renames.get(net) or netlist_name(net)})" for pin, net in pins)
             out.write(f" {master} {netlist_name(instance)} ({connections});\n")
         out.write("endmodule\n")
-    print(f"{args.scaler}: {len(site)} cells, {len(input_bits)} inputs, {len(output_bits)} outputs")
+    print(f"{args.scaler}: {len(site)} cells ({buffers} buffers ahead of it), {len(input_bits)} inputs, {len(output_bits)} outputs")
 
 
 if __name__ == "__main__":
