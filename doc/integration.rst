@@ -80,7 +80,7 @@ met4 and met5. The LEF obstructs li1 to met5 over the whole outline, so the
 chip must not route over the block, and its wires reach the pins from
 outside the outline.
 
-The pins of release 1.1 are those of release 1.0, set from its routed DEF
+The pins of releases 1.1 and 1.1.1 are those of release 1.0, set from its routed DEF
 (``flow/pins.tcl``), and the floorplan check finds every pin, the die and the
 macros equal to that DEF's. The positions below are the pin centres in um
 from the lower left corner, and the ECO revision keeps every pin.
@@ -126,13 +126,14 @@ edges, as the static IR analysis assumes.
 Figure                                     Base          ECO
 =========================================  ============  ============
 static IR drop per rail, limit 3%          0.39%         0.39%
-                                           (6.9 mV)      (6.9 mV)
-power on the workload, limit 128 mW        118.6 mW      118.5 mW
+                                           (7.0 mV)      (7.0 mV)
+power on the workload, limit 128 mW        119.5 mW      119.4 mW
 =========================================  ============  ============
 
 The figures are from the whole sign-off runs on the release layouts
-(Release run 1.1), routed DEF sha256 ``3d4f38b8...`` (base) and
-``3d3c6438...`` (ECO). Release 1.0 drew 151.2 mW and 151.0 mW.
+(Release run 1.1.1), routed DEF sha256 ``21daf0b0...`` (base) and
+``1399836c...`` (ECO). Release 1.1 drew 118.6 mW and 118.5 mW, release 1.0
+151.2 mW and 151.0 mW.
 
 The drop is taken with ideal supplies on the 96 met5 pin shapes of each
 rail. The drop of the chip's grid up to these pins adds to the block's own,
@@ -162,19 +163,20 @@ Corner          Mean (ns)  Registers,        Farthest SRAM   Model tree path,
                            earliest and      pin from the    min and max (ns)
                            latest (ns)       mean (ns)
 ==============  =========  ================  ==============  ================
-ss_100C_1v60    4.349      4.205, 4.661      -0.256          3.955, 4.522
-tt_025C_1v80    2.412      2.328, 2.566      -0.140          2.196, 2.490
-ff_n40C_1v95    1.603      1.539, 1.691      -0.089          1.464, 1.641
+ss_100C_1v60    4.359      4.223, 4.512      +0.140          4.085, 4.373
+tt_025C_1v80    2.418      2.331, 2.500      +0.087          2.255, 2.429
+ff_n40C_1v95    1.608      1.537, 1.666      +0.049          1.487, 1.616
 ==============  =========  ================  ==============  ================
 
 The first three columns are the base revision's clock report in the
-release run (Release run 1.1), on the hand-off SPEF files. The ECO
-revision's report differs by at most 3 ps. The model tree paths are the
+release run (Release run 1.1.1), on the hand-off SPEF files. The ECO
+revision's report differs by at most 4 ps. The model tree paths are the
 first entries of the ``min_clock_tree_path`` and ``max_clock_tree_path``
 tables of the base set's timing models. At ss_100C_1v60 the registers
-spread over 0.456 ns and the SRAM pin ``u_ext0.u_macro/clk1`` lies 0.256 ns
-before the mean, above the block's own targets of 0.3 and 0.2 ns (release
-notes, Release 1.1). Sign-off's port register skew is 0.162 ns at most.
+spread over 0.289 ns and the farthest SRAM pin (``u_sym2.u_macro/clk1``)
+lies 0.140 ns after the mean, within the block's own targets of 0.3 and
+0.2 ns; release 1.1 missed both there (0.456 and 0.256 ns). Sign-off's
+port register skew is 0.112 ns at most.
 
 Port timing
 -----------
@@ -209,17 +211,17 @@ unconstrained.
 =========================================  ==============  ==============
 Slack in the block (ns)                    Base            ECO
 =========================================  ==============  ==============
-setup, func, ss_100C_1v60                  +0.172          +0.174
-hold, func, ff_n40C_1v95                   +0.088          +0.089
-setup, shift, ss_100C_1v60                 +17.99          +17.99
-worst port margin of the timing models,    +2.699          +2.704
+setup, func, ss_100C_1v60                  +0.229          +0.232
+hold, func, ff_n40C_1v95                   +0.061          +0.061
+setup, shift, ss_100C_1v60                 +17.78          +17.79
+worst port margin of the timing models,    +2.767          +2.769
 setup, func, ss_100C_1v60
-worst port margin of the timing models,    +0.095          +0.095
+worst port margin of the timing models,    +0.121          +0.121
 hold, func, ff_n40C_1v95
 =========================================  ==============  ==============
 
 The slacks are from the whole sign-off runs on the release layouts (Release
-run 1.1), and the port margins from the release run's hand-off checks of
+run 1.1.1), and the port margins from the release run's hand-off checks of
 both sets, all at ``scan_in``. The margins are low by up to the clock tree's spread
 (`Hand-off check`_).
 
@@ -234,7 +236,7 @@ All 16,706 flops are scan flops in 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Every chain holds 1,044 flops except the chains on ports
 1 and 9, which hold 1,045, so a load takes 1,045 shift cycles (41.8 us at
 25 MHz). The lengths are from the scan report of the base revision's layout
-of release 1.1 (``reports/scan_chains.rpt``), and the ECO revision keeps the
+of release 1.1.1 (``reports/scan_chains.rpt``), and the ECO revision keeps the
 same chains. The 329 clock gates take ``scan_en`` as their test enable, so
 every gated flop shifts.
 
@@ -322,9 +324,9 @@ recursion-equivalence`` writes it into the set of the build folder.
 Revision   Verdict                    Run
 =========  =========================  ==========================================
 base       ``RECURSION EQUIVALENT``   hand-off check of the base set in the
-                                      release run of 1.1 (``3d4f38b8...``)
+                                      release run of 1.1.1 (``21daf0b0...``)
 ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set in the
-                                      release run of 1.1 (``3d3c6438...``)
+                                      release run of 1.1.1 (``1399836c...``)
 =========  =========================  ==========================================
 
 Hand-off check

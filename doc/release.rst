@@ -2,8 +2,115 @@
 Release notes
 =============
 
+Release 1.1.1
+=============
+
+Release 1.1.1 of ``tdec`` is commit 3b43880 (tag ``release-1.1.1``). It
+is release 1.1 with its three misses mended in the flow alone: the RTL,
+the function, the latency of 15,193 cycles, the constraints, the outline,
+the macros and the pins are those of release 1.1. It replaces release 1.1
+for integration. Commits after 3b43880 bring the documents and run records
+up to date with the release run, and mend the ECO fault run's site check
+(commit 81412cb, below), which is no step of ``make signoff``. Releases
+1.1 (205086b) and 1.0
+(7fc01d9) stay at their own commits; neither was built again for this
+release.
+
+Both revisions are signed off. The release run, ``make signoff`` once from
+a fresh clone of 3b43880 with an empty build folder, rebuilt both
+revisions to GDS and their hand-off sets, and gave SIGNOFF PASS in the
+whole sign-off of each, with the locked limits of release 1.1, power goal
+included, and all of the project's own checks passed, the clock report
+included (record Release run 1.1.1).
+
+What changed from 1.1
+---------------------
+
+* ECO stage. The ECO stage repairs slew and capacitance a second time on
+  the global routes of the nets that it changed, before detailed routing,
+  and both of its repairs act on those nets alone. The scaler output that
+  broke the limits in release 1.1 (46.7 fF and 1.64 ns at ss_100C_1v60)
+  now has a buffer, and the ECO adds 84 cells and 12 fill cells and moves
+  none. Its stage report has the gating lines of every corner.
+* Clock balance. A late branch whose top already has the largest cell,
+  such as a clock gate, is sized up inside; SRAM clock pins that arrive
+  early get a buffer of their own; and the balance runs again in the route
+  stage on the extracted routes. The register clock spread at
+  ss_100C_1v60 fell from 0.456 to 0.289 ns (target 0.3 ns) and the
+  farthest SRAM clock pin from 0.256 to 0.140 ns (target 0.2 ns) in the
+  clock report (record ECO limits and clock balance).
+* The price: 0.9 mW more power (119.5 mW; the clock tree +0.95 mW, the
+  rest -0.05 mW), 707
+  more single-register delay buffers, 86 more branch delay buffers and 16
+  SRAM pin buffers, and hold slack at ff_n40C_1v95 down from +0.088 to
+  +0.061 ns in sign-off, while setup slack at ss_100C_1v60 rose from +0.172
+  to +0.229 ns.
+* The sign-off record holds the figures of these layouts (power, cell
+  area, wire length, slack).
+
+Layouts
+-------
+
+==========  ==========================  ==========================  ===========
+Revision    Routed DEF sha256           Routed netlist sha256       Sign-off
+==========  ==========================  ==========================  ===========
+base        ``21daf0b0...``             ``f9592b01...``             SIGNOFF PASS
+ECO         ``1399836c...``             ``36461ac4...``             SIGNOFF PASS
+==========  ==========================  ==========================  ===========
+
+The working build of the same commit gave the same routed DEFs and
+netlists as the release run.
+
+Misses and open items
+---------------------
+
+No step of ``make signoff`` failed: 13 of 13 passed in 1 h 48 min. The
+margin of the clock report at ss_100C_1v60 is thin: 0.289 ns against the
+target of 0.3 ns. The sign-off command gave its ``lock`` check as not
+applicable in the release clone, which lies outside the project's folder;
+``signoff run ... --only lock`` of both revisions in the project's folder,
+whose locked files equal those of 3b43880, passed.
+
+One project check outside ``make signoff`` failed at the release commit:
+the ECO fault run's site check (``make eco-equivalence-fault``) stopped on
+the delivered ECO netlist, because the ECO stage's repair had put two
+buffers between ``u_inner_siso.u_llr.ext1`` and the scaler ``u_scale1``
+and the check took every input of a scaler to be a register bit. Commit
+81412cb, after the release, lets such buffers join the scaler's cut-out
+netlist; the run then found both scalers equal to their RTL and the faulty
+copy different (record Release run 1.1.1). The delivered layouts and
+hand-off sets do not depend on it.
+
+The open items of release 1.1 stand, except these, which are closed:
+
+* the ECO revision's electrical miss and the clock report's two misses,
+  as above;
+* the ECO stage report's missing gating line;
+* the recursion and ECO fault runs, which ran again on the layouts of
+  3b43880: the recursion check fails on the faulty frozen copy in its RTL
+  proof, and the ECO site check on the inverted scaler output. On the whole
+  netlist the equivalence checker again decided neither fault (INCONCLUSIVE
+  after 841 s and 853 s).
+
+Run and not run
+---------------
+
+Run at the release commit: the release run above, and ``.ci/run`` from a
+clean clone of 3b43880 with an empty ``HOME`` (``make ci``: 7 passed, 0
+failed). Run on the release run's build folder after it: the floorplan
+check against release 1.0's routed DEF (die, 7 macros and 62 pins equal)
+and ``make handoff-check-demo`` (exit 1, 2 and 1 as required). Run on the
+working build of the same commit, whose routed DEFs and netlists equal the
+release run's: the renewal of the record, the recursion and ECO fault runs,
+and the clock balance variants and power checks of the record ECO limits
+and clock balance. Not run: as for release 1.1, any timing of the block
+inside a chip, a gate-level simulation with back-annotated delays, a
+current-density check, and any measurement of silicon.
+
 Release 1.1
 ===========
+
+Release 1.1.1 above replaces this release for integration.
 
 Release 1.1 of ``tdec`` is commit 205086b (tag ``release-1.1``). Its
 release run built commit 1ac4c31, which differs from 205086b only in the

@@ -892,7 +892,9 @@ The measured figures come from layouts of each step in turn (record Power
 recovery). The four steps bring the block to 119.7 mW, and the release
 layout of 1.1, with its clock balance and the pins of release 1.0, draws
 118.6 mW in the base revision and 118.5 mW in the ECO revision (record
-Release run 1.1). The plan's further means (the equalizer's rings as
+Release run 1.1). The clock balance on the routes of release 1.1.1 adds
+0.9 mW in the clock tree: 119.5 mW and 119.4 mW (record Release run
+1.1.1). The plan's further means (the equalizer's rings as
 rows, the buffering below the gates, the SRAM ports' clocks in idle cycles)
 were not needed. The SRAMs' clock pins draw the same energy for every edge
 whether a port is selected or not, so their selects alone would have saved

@@ -10,13 +10,38 @@ DEF sha256 ``26a0a77f...``). The third, the release layout, is built by
 the kit's extraction rules (routed DEF sha256 ``b3ebaa25...``, ECO
 ``02a55146...``). The fourth, the layout of release 1.1, is built by
 ``make`` at commit 1ac4c31, with the clock gating and the pins of release
-1.0 (routed DEF sha256 ``3d4f38b8...``, ECO ``3d3c6438...``). The flow
+1.0 (routed DEF sha256 ``3d4f38b8...``, ECO ``3d3c6438...``). The fifth,
+the layout of release 1.1.1, is built by ``make`` at commit 3b43880, with
+the clock balance on the routes and the ECO stage's repair of its own nets
+(routed DEF sha256 ``21daf0b0...``, ECO ``1399836c...``). The flow
 rebuilds byte-identical results from the same commit, so the stage reports of any build folder made from it hold these
 figures. Setup slack is at ss_100C_1v60 and hold slack the worst of the
 three corners, both in mode ``func``.
 
 Table of runs
 -------------
+
+Release 1.1.1 layout, commit 3b43880:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+synthesis       ideal, by fanout   -2.961    -2,157.6    \-        \-         \-     2.100       17
+placement       placement          0.353     0.000       0.044     86         \-     2.263       17
+clock tree      trial global       0.357     0.000       0.071     \-         \-     2.308       17
+                route
+global route    global routes      0.167     0.000       0.068     266        \-     2.308       17
+route           router's, kit max  0.153     0.000       0.068     \-         0      2.312       17
+views           OpenRCX            0.230     0.000       0.061     \-         \-     \-          17
+sign-off        sign-off's own     0.2291    0.000       0.0611    \-         0      2.284       17
+ECO stage       router's, kit max  0.153     0.000       0.068     \-         0      \-          17
+ECO sign-off    sign-off's own     0.2320    0.000       0.0609    \-         0      2.284       17
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+The stages up to global route equal those of release 1.1 but for the clock
+tree stage's sizing inside late branches and buffers at early SRAM pins;
+the route stage runs the balance again on its extracted routes.
 
 Release 1.1 layout, commit 1ac4c31:
 
@@ -136,6 +161,12 @@ Record                  Content
 15-release-1.1          release 1.1: ``make signoff`` from a fresh clone,
                         the sign-off record renewed, both whole sign-off
                         runs and the project's checks
+16-eco-and-clock        the ECO stage's repair of its own nets, the clock
+                        balance inside late branches, at SRAM pins and on
+                        the routes, with the clock report of each variant
+17-release-1.1.1        release 1.1.1: ``make signoff`` from a fresh
+                        clone, both whole sign-off runs and the project's
+                        checks, the fault runs
 ======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
@@ -144,7 +175,7 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-On the release 1.1 layout, the register clock spread at ss_100C_1v60
-(0.456 ns against 0.3 ns) and the SRAM clock pin ``u_ext0.u_macro/clk1``
-(0.256 ns from the mean against 0.2 ns), in both revisions. The open
-weaknesses are listed in the release notes (``doc/release.rst``).
+None on the release 1.1.1 layout: ``make signoff`` passed every step. The
+register clock spread at ss_100C_1v60 meets its target of 0.3 ns by 0.011
+ns. The open weaknesses are listed in the release notes
+(``doc/release.rst``).

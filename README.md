@@ -16,38 +16,40 @@ revision's routed layout.
 
 ## Targets and results
 
-Release 1.1 is commit 205086b (tag `release-1.1`). Its release run built
-commit 1ac4c31, which differs only in the sign-off record. It puts the decoders' storage behind clock gates to lower the
-power, with the function, latency, outline, macros and pins of release 1.0
-(commit 7fc01d9, which still builds). The figures below are from the release
-run of 1.1: `make signoff` once, from a fresh clone with an empty build
-folder, which rebuilt both revisions to GDS and ran the project's own checks,
-and the whole sign-off of each revision on that run's layouts after the
-record was renewed (record Release run 1.1 in `runs/`). "Sign-off" is the
-base revision's whole `signoff run signoff/tdec.toml`, and "ECO sign-off"
-the ECO revision's.
+Release 1.1.1 is commit 3b43880 (tag `release-1.1.1`). It is release 1.1
+(commit 205086b, tag `release-1.1`) with the ECO revision's slew and
+capacitance repaired and the clock tree balanced on the routed layout, and
+it replaces 1.1 for integration. Release 1.1 put the decoders' storage
+behind clock gates to lower the power, with the function, latency, outline,
+macros and pins of release 1.0 (commit 7fc01d9). The figures below are
+from the release run of 1.1.1: `make signoff` once, from a fresh clone with
+an empty build folder, which rebuilt both revisions to GDS, ran the whole
+sign-off of each and the project's own checks (record Release run 1.1.1 in
+`runs/`). "Sign-off" is the base revision's whole `signoff run
+signoff/tdec.toml`, and "ECO sign-off" the ECO revision's.
 
 | Target | Limit | Base | ECO | Run |
 |---|---|---|---|---|
-| Power on the workload (estimate, typical-only SRAM model), release 1.1 | <= 128 mW | 118.6 mW | 118.5 mW | sign-off |
+| Power on the workload (estimate, typical-only SRAM model), release 1.1.1 | <= 128 mW | 119.5 mW | 119.4 mW | sign-off |
+| Power on the workload, release 1.1 | | 118.6 mW | 118.5 mW | sign-off of release 1.1 |
 | Power on the workload, release 1.0 | | 151.2 mW | 151.0 mW | sign-off of release 1.0 |
-| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.172 ns | +0.174 ns | sign-off |
-| Hold slack, every mode and corner | >= 0 ns | +0.088 ns (ff_n40C_1v95) | +0.089 ns (ff_n40C_1v95) | sign-off |
-| Setup slack, `scan_clk` 40 ns (shift), ss_100C_1v60 | >= 0 ns | +17.99 ns | +17.99 ns | sign-off |
-| Setup and hold slack in the route stage's and the views' own timing, both modes, every corner | >= 0 ns | +0.130 / +0.088 ns at worst | +0.132 / +0.089 ns at worst | `make views`, `make eco` |
-| Clock gating checks at all 329 gates, setup and hold, both modes, every corner | >= 0 ns | +4.35 / +0.29 ns at worst in the route stage, +4.45 / +0.28 ns in the views | +4.45 / +0.28 ns at worst in the views | `make views`, `make eco`, sign-off |
+| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.229 ns | +0.232 ns | sign-off |
+| Hold slack, every mode and corner | >= 0 ns | +0.061 ns (ff_n40C_1v95) | +0.061 ns (ff_n40C_1v95) | sign-off |
+| Setup slack, `scan_clk` 40 ns (shift), ss_100C_1v60 | >= 0 ns | +17.78 ns | +17.79 ns | sign-off |
+| Setup and hold slack in the route stage's and the views' own timing, both modes, every corner | >= 0 ns | +0.153 / +0.061 ns at worst | +0.153 / +0.061 ns at worst | `make views`, `make eco` |
+| Clock gating checks at all 329 gates, setup and hold, both modes, every corner | >= 0 ns | +4.20 / +0.27 ns at worst in the route stage and the views | +4.20 / +0.27 ns at worst in the ECO stage and the views | `make views`, `make eco`, sign-off |
 | Block latency, last sample to first byte | <= 18,432 cycles, equal for every block | 15,193, spread 0 | 15,193, spread 0 | sign-off, testbench |
 | Block interval, samples 8 cycles apart | <= 8,192 cycles | 8,192 | 8,192 | sign-off, testbench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.39% (6.9 mV) | 0.39% (6.9 mV) | sign-off |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.39% (7.0 mV) | 0.39% (7.0 mV) | sign-off |
 | Cells: estimate about 38,000; size check at most 1.5 times the planned 76,000 | <= 114,000 | 63,456 | 63,940 | sign-off |
 | Die, outline limit of the specification, held from release 1.0 with its macros and pins | <= 3,333,000 um2 | 2,307.36 x 1,444.32 um, 3,332,566 um2 | same | sign-off, `make check-floorplan` |
-| Register clock spread (project's clock report) | <= 0.3 ns | **0.456 ns at ss (miss)**, 0.238 tt, 0.152 ff | **0.455 ns at ss (miss)**, 0.238 tt, 0.152 ff | `make clock-report` |
-| SRAM clock pins against mean register arrival | within 0.2 ns | **0.256 ns at ss (miss)**, 0.140 tt, 0.089 ff | **0.256 ns at ss (miss)**, 0.140 tt, 0.089 ff | `make clock-report` |
+| Register clock spread (project's clock report) | <= 0.3 ns | 0.289 ns at ss, 0.170 tt, 0.129 ff | 0.289 ns at ss, 0.170 tt, 0.129 ff | `make clock-report` |
+| SRAM clock pins against mean register arrival | within 0.2 ns | 0.140 ns at ss, 0.087 tt, 0.049 ff | 0.144 ns at ss, 0.089 tt, 0.051 ff | `make clock-report` |
 | DRC, LVS, antennas, router check | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
 | Line and branch coverage | >= 90% | 99.2%, 97.7% | 98.9%, 97.3% | sign-off |
 | Mutants caught (all modules / control) | 85% / 70% | 93% / 85% | 93% / 85% | sign-off |
 | Recursions equal to the frozen RTL (RTL and routed netlist) | proved | RECURSION EQUIVALENT | RECURSION EQUIVALENT | `make views`, `make eco` |
-| ECO: cells added / moved | <= 150 / <= 400 | | 78 and 10 fill / 0 | ECO sign-off |
+| ECO: cells added / moved | <= 150 / <= 400 | | 84 and 12 fill / 0 | ECO sign-off |
 | ECO: clock tree, macros, pins, outline | unchanged | | unchanged (5 of 5 items) | ECO sign-off |
 
 Paths that touch the SRAMs are timed on their typical-only Liberty with a
@@ -55,23 +57,18 @@ Paths that touch the SRAMs are timed on their typical-only Liberty with a
 
 ## Status
 
-Release 1.1 is signed off in the base revision only. The base revision's
-whole sign-off gives SIGNOFF PASS on the release layout (routed DEF sha256
-`3d4f38b8...`), with the power goal of at most 128 mW (118.6 mW). The ECO
-revision's whole sign-off gives SIGNOFF FAIL on one check, electrical: one
-cell that the ECO added (`u_inner_siso.u_scale2._41_`) drives 46.7 fF with a
-slew of 1.64 ns at ss_100C_1v60, over its limits of 40.3 fF and 1.49 ns,
-because the ECO stage does not repair the limits of the nets that it adds.
-Its other 30 checks pass, power 118.5 mW included. The project's own checks
-pass on both revisions (scan shift through all 16 chains, the four-state
-reset check, the floorplan check with the die, macros and pins of release
-1.0, the symbol order check, the recursion equivalence, the ECO equivalence
-and the hand-off set check), except the clock report: at ss_100C_1v60 the
-register clock spread is 0.456 ns against the target of 0.3 ns and one SRAM
-clock pin 0.256 ns from the mean against 0.2 ns. The release notes in
-`doc/release.rst` list what is signed off, what is estimated and what stays
-open. Commits after 205086b only bring the documents and run records up to
-date with the release run.
+Release 1.1.1 is signed off in both revisions: the whole sign-off of each
+gives SIGNOFF PASS on the release layouts (routed DEF sha256 `21daf0b0...`
+and `1399836c...`), with the power goal of at most 128 mW, and all of the
+project's own checks pass (scan shift through all 16 chains, the
+four-state reset check, the floorplan check with the die, macros and pins
+of release 1.0, the clock report, the symbol order check, the recursion
+equivalence, the ECO equivalence and the hand-off set check). The clock
+report's register spread at ss_100C_1v60 meets its target by 0.011 ns.
+The release notes in `doc/release.rst` list what is signed off, what is
+estimated and what stays open. Commits after 3b43880 bring the documents
+and run records up to date with the release run, and mend the ECO fault
+run's site check (commit 81412cb), which is no step of `make signoff`.
 
 The RTL was frozen at commit f76b0fa and changed after the freeze for the
 review cases R9 to R12 (commit 37b6ce6) and for the clock gating of release
