@@ -78,3 +78,10 @@ eqcheck: equivalence
 cell_synth_run = $(SYNTH_TOOL) --top $(1) --lib $(LIB_SLOW) --lef $(TECH_LEF) --lef $(CELL_LEF) \
   --threads $(THREADS) --same-polarity $(foreach pattern,$(SYNTH_DONT_USE),--dont-use '$(pattern)') \
   --sdc $(3) -o $(2) $(4)
+
+# a lone module from the spare cells' types alone, every other cell of the
+# library barred
+LIB_CELLS = $(shell sed -n 's/^ *cell *. *"\(sky130_fd_sc_hd__[a-z0-9_]*\)".*/\1/p' $(LIB_SLOW))
+spare_synth_run = $(SYNTH_TOOL) --top $(1) --lib $(LIB_SLOW) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+  --threads $(THREADS) --same-polarity $(foreach cell,$(filter-out $(SPARE_TYPES),$(LIB_CELLS)),--dont-use $(cell)) \
+  --sdc $(3) -o $(2) $(4)
