@@ -61,6 +61,37 @@ $(NETLIST): $(BUILD)/stamps/synth
 
 synth: $(NETLIST)
 
+# ECO revision's RTL, a copy of rtl/ with the patch of eco/
+ECO_BUILD := build/eco
+ECO_RTL_DIR := $(ECO_BUILD)/rtl
+ECO_PATCH := eco/extrinsic_scale.patch
+ECO_SCALE_TOP := tdec_extrinsic_scale
+
+$(ECO_BUILD)/stamps/rtl: FORCE
+	@$(call stamp,$(sort $(wildcard rtl/*.sv)) $(ECO_PATCH))
+
+$(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv: $(ECO_BUILD)/stamps/rtl
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp rtl/*.sv $(ECO_RTL_DIR)/
+	patch -p1 -s -d $(ECO_RTL_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv
+
+# The scaler of the ECO revision, from the spare cells' types alone, sizes
+# the spare cluster of the base.
+SPARE_TYPES := $(sort $(filter-out %diode_2 %sdfxtp_1,$(shell sed -n '/^set spare_group_cells/,/^}/p; /^set spare_cluster_extra/p' flow/settings.tcl | grep -o 'sky130_fd_sc_hd__[a-z0-9_]*')))
+SPARE_SCALER := $(BUILD)/spares/$(ECO_SCALE_TOP).v
+
+$(BUILD)/stamps/spare_scaler: $(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv FORCE
+	@$(call stamp,$(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv flow/eco_scale.sdc,$(call spare_synth_run,$(ECO_SCALE_TOP),$(SPARE_SCALER),flow/eco_scale.sdc,$(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv))
+
+$(SPARE_SCALER): $(BUILD)/stamps/spare_scaler
+	mkdir -p $(dir $@)
+	@$(call logged,$(call spare_synth_run,$(ECO_SCALE_TOP),$@,flow/eco_scale.sdc,$(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv),spare_scaler)
+	@grep -o 'sky130_fd_sc_hd__[a-z0-9_]*' $@ | sort | uniq -c
+
 # layout stages, each from the previous stage's database
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
 	@$(call stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl,$(call layout_run,flow/floorplan.tcl))
@@ -75,13 +106,13 @@ $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place
 	@$(call logged,$(call layout_run,flow/global_place.tcl),global_place)
 
 $(BUILD)/stamps/scan_stitch: $(BUILD)/global_place.odb FORCE
-	@$(call stamp,$(BUILD)/global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl,$(call layout_run,flow/scan_stitch.tcl))
+	@$(call stamp,$(BUILD)/global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/spares.tcl,$(call layout_run,flow/scan_stitch.tcl))
 
 $(BUILD)/scan_stitch.odb: $(BUILD)/stamps/scan_stitch
 	@$(call logged,$(call layout_run,flow/scan_stitch.tcl),scan_stitch)
 
-$(BUILD)/stamps/place: $(BUILD)/scan_stitch.odb FORCE
-	@$(call stamp,$(BUILD)/scan_stitch.odb $(LAYOUT_COMMON) flow/place.tcl,$(call layout_run,flow/place.tcl))
+$(BUILD)/stamps/place: $(BUILD)/scan_stitch.odb $(SPARE_SCALER) FORCE
+	@$(call stamp,$(BUILD)/scan_stitch.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl $(SPARE_SCALER),$(call layout_run,flow/place.tcl))
 
 $(BUILD)/place.odb: $(BUILD)/stamps/place
 	@$(call logged,$(call layout_run,flow/place.tcl),place)
@@ -470,8 +501,6 @@ order-check:
 .PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check eco-xcheck eco-handoff-check
 .PHONY: eco-recursion-equivalence eco-equivalence-fault
 
-ECO_BUILD := build/eco
-
 # the rules below belong to the base build's make, not to the runs that it
 # starts in the ECO folder
 ifneq ($(BUILD),$(ECO_BUILD))
@@ -479,8 +508,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 ECO_BASE := $(BUILD)
 ECO_THREADS := 6
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["files"]))')
-ECO_SCALE_TOP := tdec_extrinsic_scale
-ECO_SCALE_NETLIST := $(ECO_BUILD)/scale/$(ECO_SCALE_TOP).v
+ECO_SCALE_NETLIST := $(ECO_BASE)/spares/$(ECO_SCALE_TOP).v
 ECO_SCALE_CELLS := $(ECO_BUILD)/scale/$(ECO_SCALE_TOP).tcl
 
 # the routed stage of the ECO folder is never made by the rules above, which
@@ -488,15 +516,11 @@ ECO_SCALE_CELLS := $(ECO_BUILD)/scale/$(ECO_SCALE_TOP).tcl
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) \
   RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_BUILD)/stamps/route
 
-eco-synth:
+eco-synth: eco-rtl
 	@$(eco_make) synth
 
-$(ECO_SCALE_NETLIST): THREADS := $(ECO_THREADS)
-$(ECO_SCALE_NETLIST): eco/rtl/$(ECO_SCALE_TOP).sv flow/eco_scale.sdc
-	mkdir -p $(dir $@)
-	$(call cell_synth_run,$(ECO_SCALE_TOP),$@,flow/eco_scale.sdc,$<) > $(ECO_BUILD)/scale/synth.log 2>&1 || { cat $(ECO_BUILD)/scale/synth.log; exit 1; }
-
 $(ECO_SCALE_CELLS): $(ECO_SCALE_NETLIST) flow/eco_cells.py
+	mkdir -p $(dir $@)
 	python3 flow/eco_cells.py $< $@
 
 eco-scale: $(ECO_SCALE_CELLS)
@@ -505,13 +529,20 @@ eco-scale: $(ECO_SCALE_CELLS)
 # ECO target can set off a stage of the base build.
 $(ECO_BUILD)/stamps/eco: $(ECO_SCALE_CELLS) FORCE
 	@test -f $(ECO_BASE)/route.odb || { echo "$(ECO_BASE)/route.odb is missing: run make first"; exit 1; }
-	@$(call stamp,$(ECO_BASE)/route.odb $(ECO_SCALE_CELLS) flow/eco.tcl $(LAYOUT_COMMON),$(call layout_run,flow/eco.tcl))
+	@$(call stamp,$(ECO_BASE)/route.odb $(ECO_SCALE_CELLS) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(LAYOUT_COMMON),$(call layout_run,flow/eco.tcl))
 
+# Spares take the scaler's cells on the base layout; then only the changed
+# nets are routed, in a session where every other net is held, and their
+# routes are put into the edited layout.
 $(ECO_BUILD)/route.odb: BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/route.odb: THREADS := $(ECO_THREADS)
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/stamps/eco
 	@$(eco_make) $(ECO_BUILD)/views/sram.lib $(ECO_BUILD)/views/sram.lef
-	@$(call logged,ECO_START=$(ECO_BASE)/route.odb ECO_CELLS=$(ECO_SCALE_CELLS) ECO_THREADS=$(ECO_THREADS) $(call layout_run,flow/eco.tcl),eco)
+	@$(call logged,ECO_START=$(ECO_BASE)/route.odb ECO_CELLS=$(ECO_SCALE_CELLS) $(call layout_run,flow/eco.tcl),eco_edit)
+	@$(call logged,$(call layout_run,flow/eco_route.tcl),eco_route)
+	@$(call logged,python3 flow/eco_splice.py $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_route.def $(ECO_BUILD)/eco.nets \
+	  $(ECO_BASE)/route.def $(ECO_BUILD)/eco_spliced.def --report $(ECO_BUILD)/reports/eco.changes.rpt,eco_splice)
+	@$(call logged,$(call layout_run,flow/eco_finish.tcl),eco)
 	@cat $(ECO_BUILD)/reports/eco.changes.rpt
 
 eco-route: $(ECO_BUILD)/route.odb
@@ -579,7 +610,7 @@ eco_site = python3 tests/eco/site_netlist.py $(1) $(2) --liberty $(LIB_SLOW) --s
 # site check: netlist, scaler, register, folder, expected verdict, label
 eco_site_check = mkdir -p $(4)/in && dir=$$(realpath $(4)) && cp $(LIB_SLOW) $$dir/in/cells.lib && \
   $(call eco_site,$(1),$$dir/in/net.v,$(2),$(3)) && \
-  $(call equiv_module_reference,$(ECO_SCALE_TOP),$$dir/in/ref.v,eco/rtl/$(ECO_SCALE_TOP).sv) > $(4)/reference.log 2>&1 && \
+  $(call equiv_module_reference,$(ECO_SCALE_TOP),$$dir/in/ref.v,$(ECO_RTL_DIR)/$(ECO_SCALE_TOP).sv) > $(4)/reference.log 2>&1 && \
   $(call equiv_module_job,$$dir,$(ECO_SCALE_TOP)) && \
   { $(call equiv_run,$$dir) > $(4)/equivalence.log 2>&1; $(call equiv_difference,$$dir,$$?,$(5),"$(6)"); }
 

@@ -8,8 +8,14 @@ foreach corner $corners {
   read_liberty -corner $corner $sram_lib
 }
 
-# the netlist at the floorplan, else the previous stage's database
-if {[info exists stage_input]} {
+# the netlist at the floorplan, a DEF where given, else the previous
+# stage's database
+if {[info exists stage_def]} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_def $stage_def
+} elseif {[info exists stage_input]} {
   read_db $stage_input
 } else {
   read_lef $tech_lef

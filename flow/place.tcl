@@ -5,6 +5,14 @@ set stage place
 
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# spare cluster at the extrinsic registers
+source flow/spares.tcl
+spare_sites_init
+set spare_report [open $build/reports/spares_cluster.rpt w]
+puts "spare cluster: [spare_cluster $spare_report] cells"
+close $spare_report
+global_connect
 estimate_parasitics -placement
 
 # ports, slews and loads, then setup

@@ -355,3 +355,22 @@ proc report_gating_corners {file mode} {
   }
   return $untimed
 }
+
+# worst setup and hold of the paths between two groups, at every corner
+proc report_path_corners {file from_patterns to_patterns} {
+  set from [pattern_objects $from_patterns]
+  set to [pattern_objects $to_patterns]
+  if {![llength $from] || ![llength $to]} { error "no cells for $from_patterns or $to_patterns" }
+  set out [open $file w]
+  puts $out "paths from $from_patterns to $to_patterns"
+  puts $out [format "%-6s %10s %10s  %s" corner setup hold "worst setup path"]
+  foreach corner $::corners {
+    set setup [lindex [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -scene $corner] 0]
+    set hold [lindex [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1 -scene $corner] 0]
+    if {$setup eq "" || $hold eq ""} { error "no timed path from $from_patterns to $to_patterns at $corner" }
+    puts $out [format "%-6s %10.3f %10.3f  %s -> %s" $corner [get_property $setup slack] [get_property $hold slack] \
+      [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+  }
+  close $out
+  report_checks -from $from -to $to -path_delay max -corner $::slow_corner -fields {slew cap fanout} -digits 3 >> $file
+}

@@ -6,6 +6,14 @@ set stage scan_stitch
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# spare groups, whose flops join the chains below
+source flow/spares.tcl
+spare_sites_init
+set spare_report [open $build/reports/spares_grid.rpt w]
+puts "spare groups: [spare_grid $spare_report]"
+close $spare_report
+global_connect
+
 # scan flops with their centres
 set flops {}
 foreach inst [$block getInsts] {

@@ -73,6 +73,25 @@ set scan_enable_port scan_en
 # largest fanout in the buffer tree of the scan enable
 set scan_max_fanout 64
 
+# spare cells
+# A general group on every grid point that falls on rows, and a cluster at
+# the extrinsic registers for the 3/4 scaler of the ECO revision.
+set spare_prefix spare
+set spare_group_cells {
+  sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
+  sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1
+  sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__diode_2 sky130_fd_sc_hd__diode_2 sky130_fd_sc_hd__sdfxtp_1
+}
+set spare_grid_pitch 150.0
+set spare_cluster_registers {u_inner_siso.u_llr.ext2* u_inner_siso.u_llr.ext1*}
+set spare_scaler_netlist $build/spares/tdec_extrinsic_scale.v
+set spare_scaler_copies 2
+set spare_scaler_margin 1.5
+set spare_cluster_extra {sky130_fd_sc_hd__buf_4 12 sky130_fd_sc_hd__buf_8 12 sky130_fd_sc_hd__diode_2 16}
+set spare_cluster_tie_cells 12
+set spare_cluster_radius 50.0
+
 # placement
 set place_density 0.60
 set place_seed 1
