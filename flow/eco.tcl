@@ -3,9 +3,8 @@ set stage_input $::env(ECO_START)
 source flow/load.tcl
 source flow/reports.tcl
 source $::env(ECO_CELLS)
-set_thread_count $::env(ECO_THREADS)
 set_propagated_clock [all_clocks]
-set stage eco
+set stage eco_edit
 
 # ECO site, from the revision's RTL: each extrinsic register and its scaler
 set eco_registers {u_inner_siso.u_llr.ext2 u_inner_siso.u_scale2 u_inner_siso.u_llr.ext1 u_inner_siso.u_scale1}
@@ -13,9 +12,10 @@ set scan_data_pin SCD
 set buffer_masters {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_*}
 set inverter_masters {sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_*}
 set diode_masters {sky130_fd_sc_hd__diode_*}
-# fill is taken out this far around each scaler's start point
-set fill_window_x 30.0
-set fill_window_rows 4
+# every scaler output drives the page-write wires through one of these
+set output_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
+set eco_path_from {u_inner_siso.u_llr.ext*}
+set eco_path_to {u_interleaver.page_write_x*}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,11 +37,9 @@ proc master_in {inst patterns} {
   return 0
 }
 
-# start state, for the count of added, moved and resized cells
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$master getName] [$master getType]]
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # extrinsic registers by lane and bit
@@ -125,291 +123,217 @@ proc functional_loads {net inverted} {
   return $moves
 }
 
-# the scaler's cells, wired between each register and its functional loads
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+# free spares by master: spare cells whose every input still hangs on a tie
+proc tie_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tie_master} { return 1 }
+  }
+  return 0
 }
-global_route -start_incremental
 
-set new_cells {}
+set spares [dict create]
+set spares_total [dict create]
+foreach inst [$block getInsts] {
+  if {![string match "${spare_prefix}_*" [plain_name [$inst getName]]]} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq $tie_master || [[$inst getMaster] isSequential]} continue
+  dict incr spares_total $master
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} { set free 0 }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set free 0 }
+  }
+  if {$free} { dict lappend spares $master $inst }
+}
+
+# The free spare of a master nearest to a point is taken, and its inputs
+# come off their tie.
 set changed_nets {}
-set scaler_outputs {}
-set anchors [dict create]
+set assigned {}
+proc take_spare {masters point} {
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  foreach master $masters {
+    if {![dict exists $::spares $master]} continue
+    foreach inst [dict get $::spares $master] {
+      lassign [centre $inst] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "no free spare of $masters" }
+  set master [[$best getMaster] getName]
+  dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $best]
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend ::changed_nets [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  lappend ::assigned $best
+  return $best
+}
+
+proc mean_point {points} {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
+}
+
+# cells of the scaler netlist in order from its inputs to its outputs
+proc cell_order {} {
+  set drivers [dict create]
+  foreach cell $::eco_cells {
+    lassign $cell name master pins
+    set master_db [[ord::get_db] findMaster $master]
+    foreach {pin net} $pins {
+      if {[[$master_db findMTerm $pin] getIoType] eq "OUTPUT"} { dict set drivers $net $name }
+    }
+  }
+  set level [dict create]
+  set order {}
+  set left $::eco_cells
+  while {[llength $left]} {
+    set next {}
+    foreach cell $left {
+      lassign $cell name master pins
+      set ready 1
+      set depth 0
+      set master_db [[ord::get_db] findMaster $master]
+      foreach {pin net} $pins {
+        if {[[$master_db findMTerm $pin] getIoType] eq "OUTPUT"} continue
+        if {![dict exists $drivers $net]} continue
+        set driver [dict get $drivers $net]
+        if {![dict exists $level $driver]} { set ready 0; break }
+        set depth [expr {max($depth, [dict get $level $driver] + 1)}]
+      }
+      if {$ready} {
+        dict set level $name $depth
+        lappend order $cell
+      } else {
+        lappend next $cell
+      }
+    }
+    if {[llength $next] == [llength $left]} { error "the scaler netlist has a loop" }
+    set left $next
+  }
+  return $order
+}
+
+# the path from the registers to the page writes, before the change
+set_cut_resistances
+extract_parasitics -ext_model_file $routed_rc_rules
+report_path_corners $build/reports/eco.path_before.rpt $eco_path_from $eco_path_to
+
+# each scaler, built from spares nearest first from its registers
+set scaler_outputs [dict create]
+set site_report [open $build/reports/eco.spares.rpt w]
+puts $site_report [format "%-26s %-28s %-26s %9s %9s" cell master spare x y]
 foreach {register scaler} $eco_registers {
   set moves [dict create]
-  set points {}
   dict for {bit inst} [dict get $registers $scaler] {
     set q [output_net $inst]
     lappend changed_nets $q
-    lappend points [$inst getLocation]
     set loads [functional_loads $q 0]
     if {![llength $loads]} {
       error "[$inst getName] has no functional load"
     }
     foreach iterm $loads {
       lappend changed_nets [$iterm getNet]
-      lappend points [[$iterm getInst] getLocation]
     }
     dict set moves $bit $loads
   }
 
+  # a net's place is the mean of the pins placed on it so far
   set nets [dict create]
-  foreach cell $eco_cells {
+  set places [dict create]
+  dict for {bit inst} [dict get $registers $scaler] {
+    dict set places "$input_port\[$bit\]" [list [centre $inst]]
+  }
+  foreach cell [cell_order] {
     lassign $cell name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped_name $scaler.$name]]
-    if {$inst eq "NULL"} {
-      error "$scaler.$name: the instance can't be made"
+    set points {}
+    foreach {pin net} $pins {
+      if {[dict exists $places $net]} { lappend points {*}[dict get $places $net] }
     }
-    lappend new_cells $inst
+    set inst [take_spare [list $master] [mean_point $points]]
+    puts $site_report [format "%-26s %-28s %-26s %9.2f %9.2f" $scaler.$name $master [$inst getName] \
+      {*}[lmap value [centre $inst] {expr {$value / double($dbu)}}]]
     foreach {pin net} $pins {
       if {[regexp "^$input_port\\\[(\\d+)\\\]$" $net -> bit]} {
         set target [output_net [dict get $registers $scaler $bit]]
       } else {
         if {![dict exists $nets $net]} {
-          dict set nets $net [odb::dbNet_create $block [escaped_name $scaler.$net]]
+          set net_name $net
+          if {[regexp "^$output_port\\\[(\\d+)\\\]$" $net -> bit]} {
+            set net_name "${output_port}_driver\[$bit\]"
+          }
+          dict set nets $net [odb::dbNet_create $block [escaped_name $scaler.$net_name]]
         }
         set target [dict get $nets $net]
-        if {[regexp "^$output_port\\\[(\\d+)\\\]$" $net -> bit]} {
-          dict set scaler_outputs $scaler $bit $target
-        }
+        lappend changed_nets $target
       }
       [$inst findITerm $pin] connect $target
+      dict lappend places $net [centre $inst]
     }
   }
 
+  # a strong buffer for each output, nearest to the cell that drives it
+  for {set bit 0} {$bit < $output_width} {incr bit} {
+    set net "$output_port\[$bit\]"
+    if {![dict exists $nets $net]} { error "$scaler: $net is not driven" }
+    set buffer [take_spare $output_buffers [mean_point [dict get $places $net]]]
+    puts $site_report [format "%-26s %-28s %-26s %9.2f %9.2f" "$scaler.buffer\[$bit\]" [[$buffer getMaster] getName] [$buffer getName] \
+      {*}[lmap value [centre $buffer] {expr {$value / double($dbu)}}]]
+    set output [odb::dbNet_create $block [escaped_name $scaler.$net]]
+    [$buffer findITerm A] connect [dict get $nets $net]
+    [$buffer findITerm X] connect $output
+    lappend changed_nets $output
+    dict set scaler_outputs $scaler $bit $output
+  }
+
   dict for {bit loads} $moves {
-    if {![dict exists $scaler_outputs $scaler $bit]} {
-      error "$scaler: $output_port\[$bit\] is not driven"
-    }
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect [dict get $scaler_outputs $scaler $bit]
     }
   }
-
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  dict set anchors $scaler [list $x $y]
 }
 
-# A scaler's cells start together at the mean of its registers and loads,
-# which keeps the scaler's own nets short.
-foreach inst $new_cells {
-  set scaler [join [lrange [split [plain_name [$inst getName]] .] 0 end-1] .]
-  $inst setLocation {*}[lmap value [dict get $anchors $scaler] {expr {round($value)}}]
-  $inst setPlacementStatus PLACED
+# spares used against those available
+puts $site_report ""
+puts $site_report [format "%-28s %6s %6s" master used total]
+set used [dict create]
+foreach inst $assigned {
+  dict incr used [[$inst getMaster] getName]
 }
-
-# fill out of the way of the new cells
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set half_x [expr {round($fill_window_x * $dbu)}]
-set half_y [expr {$fill_window_rows * $row_height}]
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  dict for {scaler anchor} $anchors {
-    lassign $anchor x y
-    if {[$box xMax] > $x - $half_x && [$box xMin] < $x + $half_x && \
-        [$box yMax] > $y - $half_y && [$box yMin] < $y + $half_y} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
-    }
-  }
+dict for {master total} $spares_total {
+  puts $site_report [format "%-28s %6d %6d" $master [expr {[dict exists $used $master] ? [dict get $used $master] : 0}] $total]
 }
+close $site_report
 
-# only the new cells move: every other placed cell is locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
-
-# Repair of slew and capacitance on the nets that the ECO made or changed
-# alone: every other net is held untouched meanwhile, since the estimates
-# find violations on base nets that their routes do not have.
-proc eco_repair {} {
-  set eco_nets [dict create]
-  foreach net $::changed_nets {
-    dict set eco_nets [$net getName] 1
-  }
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} { dict set eco_nets [$net getName] 1 }
-    }
-  }
-  set held {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $eco_nets [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  repair_design -slew_margin $::slew_margin
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  puts "repair on [dict size $eco_nets] nets of the ECO, [llength $held] others held"
-}
-
-# The scaler's small cells drive the long wires to the page multiplexers
-# that the registers drove before. Its buffers are placed with the rest
-# still locked.
-estimate_parasitics -placement
-eco_repair
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# wires of the nets whose pins changed are routed anew
-foreach net [lsort -unique $changed_nets] {
+# Every changed net loses its wires, and the list goes to the routing of
+# the changed nets alone.
+set changed_names [dict create]
+foreach net $changed_nets {
+  if {$net eq "NULL"} continue
+  dict set changed_names [$net getName] 1
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-
-# The placement's estimate reads the scaler's long outputs below their
-# routed load, so a cell that passed the repair above can break the slew and
-# capacitance limits once routed. A second repair reads the new global
-# routes, and the wires of every net that touches a cell added in it are
-# routed anew.
-estimate_parasitics -global_routing
-global_route -start_incremental
-set before_second [dict create]
-foreach inst [$block getInsts] {
-  dict set before_second [$inst getName] [[$inst getMaster] getName]
-}
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-eco_repair
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-set second_cells 0
-set second_resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_second $name]} {
-    incr second_cells
-  } elseif {[dict get $before_second $name] ne [[$inst getMaster] getName]} {
-    incr second_resized
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "second repair on the global routes: $second_cells cells added, $second_resized resized"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $build/reports/$stage.drc.rpt -or_seed $route_seed
-
-# fill the gaps left around the new cells
-filler_placement $fill_cells
-global_connect
-check_placement
-check_antennas -report_file $build/reports/$stage.antenna.rpt
-
-report_stage $stage 1 routed
-set untimed_gates [report_gating_corners $build/reports/$stage.corners.rpt func]
-
-# paths through the scalers at every corner
-set through {}
-dict for {scaler bits} $scaler_outputs {
-  dict for {bit net} $bits {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend through [get_pins [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-}
-set out [open $build/reports/$stage.scaler.rpt w]
-puts $out [format "%-6s %10s %10s  %s" corner "setup" "hold" "worst setup path"]
-foreach corner $corners {
-  set setup [lindex [find_timing_paths -through $through -path_delay max -group_path_count 1 -scene $corner] 0]
-  set hold [lindex [find_timing_paths -through $through -path_delay min -group_path_count 1 -scene $corner] 0]
-  if {$setup eq "" || $hold eq ""} {
-    error "no timed path through the scalers at $corner"
-  }
-  puts $out [format "%-6s %10.3f %10.3f  %s -> %s" $corner [get_property $setup slack] [get_property $hold slack] \
-    [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+set out [open $build/eco.nets w]
+foreach name [lsort [dict keys $changed_names]] {
+  puts $out $name
 }
 close $out
-foreach corner $corners {
-  report_checks -through $through -path_delay max -corner $corner -fields {slew cap fanout} -digits 3 >> $build/reports/$stage.scaler.rpt
-}
+puts "ECO: [llength $assigned] spares taken, [dict size $changed_names] nets changed"
 
-# cells against the start, logic and fill apart
-set counts [dict create]
-foreach kind {logic fill} {
-  foreach change {added removed moved resized} {
-    dict set counts $kind $change 0
-  }
-}
-set seen [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set kind [expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? "fill" : "logic"}]
-  dict set seen $name 1
-  if {![dict exists $start_cells $name]} {
-    dict set counts $kind added [expr {[dict get $counts $kind added] + 1}]
-    continue
-  }
-  lassign [dict get $start_cells $name] x y orient master
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    dict set counts $kind moved [expr {[dict get $counts $kind moved] + 1}]
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    dict set counts $kind resized [expr {[dict get $counts $kind resized] + 1}]
-  }
-}
-dict for {name start} $start_cells {
-  if {![dict exists $seen $name]} {
-    set kind [expr {[lindex $start 4] eq "CORE_SPACER" ? "fill" : "logic"}]
-    dict set counts $kind removed [expr {[dict get $counts $kind removed] + 1}]
-  }
-}
-
-set violations 0
-set in [open $build/reports/$stage.drc.rpt]
-while {[gets $in line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
-}
-close $in
-
-set out [open $build/reports/$stage.changes.rpt w]
-puts $out [format "%-8s %8s %8s %8s %8s" cells added removed moved resized]
-foreach kind {logic fill} {
-  puts $out [format "%-8s %8d %8d %8d %8d" $kind {*}[lmap change {added removed moved resized} {dict get $counts $kind $change}]]
-}
-puts $out "fill taken out around the new cells: $fill_removed"
-puts $out "router violations left: $violations"
-close $out
-
-write_db $build/route.odb
-write_def $build/route.def
-write_verilog $build/route.v
-if {$untimed_gates} {
-  error "$untimed_gates clock gates without a timed enable, see $build/reports/$stage.corners.rpt"
-}
+write_def $build/eco_edit.def

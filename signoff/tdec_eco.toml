@@ -10,20 +10,21 @@ synth = "$build/synth/tdec.v"
 def = "$build/final/tdec.def"
 gds = "$build/final/tdec.gds"
 
-# The revision is made on the base revision's routed layout, which keeps
-# what the requirements freeze.
+# The revision is made from the base revision's spare cells, in metal
+# only: the base wafers are held after li1, before the contacts to met1.
 [frozen]
 start = "$base/route.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO revision keeps the base revision's clock tree, macros and pins"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
+layers = ["li1", "met5", "via4"]
+reason = "the ECO revision is made on base wafers held after li1, with the base revision's cells, clock tree, macros, pins and met5 grid"
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 400
+max = 0
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"

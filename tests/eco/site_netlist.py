@@ -70,11 +70,12 @@ def main():
     cells = read_cells(args.netlist)
     output_net = re.compile(re.escape(f"{args.scaler}.{args.output}") + r"\[(\d+)\]$")
 
-    # the scaler's cells, and any cell that drives one of its output nets
+    # The scaler's cells are spares that keep their own names, so they are
+    # found as the drivers of the scaler's nets.
     site = []
     for master, instance, pins in cells:
-        drives_output = any(pin in outputs.get(master, ()) and output_net.match(net) for pin, net in pins)
-        if instance.startswith(args.scaler + ".") or drives_output:
+        drives_site = any(pin in outputs.get(master, ()) and net.startswith(args.scaler + ".") for pin, net in pins)
+        if instance.startswith(args.scaler + ".") or drives_site:
             site.append((master, instance, pins))
     if not site:
         sys.exit(f"{args.netlist}: no cell of {args.scaler}")

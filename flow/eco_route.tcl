@@ -1,0 +1,59 @@
+set stage_def $::env(FLOW_BUILD)/eco_edit.def
+set own_constraints 1
+source flow/load.tcl
+set stage eco_route
+
+set block [ord::get_db_block]
+set changed [dict create]
+set in [open $build/eco.nets]
+foreach name [split [string trim [read $in]] \n] {
+  dict set changed $name 1
+}
+close $in
+
+# Every other net becomes special, its wires special wires of the same
+# shapes, so that the router keeps them as they are and routes the changed
+# nets around them.
+set held 0
+set held_wires {}
+set shapes 0
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    lappend held_wires $special
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "held $held nets with $shapes shapes, routing [dict size $changed] nets"
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $build/reports/$stage.drc.rpt -or_seed $route_seed
+# Only the changed nets' routes leave this session. The held shapes go
+# first, since DEF can't write a special wire of odd width.
+foreach special $held_wires {
+  odb::dbSWire_destroy $special
+}
+write_def $build/eco_route.def
