@@ -118,9 +118,12 @@ set clock_spread_allowance 0.03
 set clock_sram_rounds 3
 # the balance on the routed layout, in the route stage: its window is
 # narrower, since the router's extraction reads the spread about 0.03 ns
-# below the kit's extractor that the views and sign-off take
+# below the kit's extractor that the views and sign-off take. The late
+# side is narrower still, because the latest branches, along the east
+# edge, come out 0.03 ns later against the mean in the kit's extractor
+# than in the router's.
 set clock_routed_rounds 10
-set clock_routed_late_margin 0.10
+set clock_routed_late_margin 0.08
 set clock_routed_early_margin 0.10
 # global_routing or placement in the tree stage; the route stage sets routed
 set clock_balance_parasitics global_routing
