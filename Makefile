@@ -449,7 +449,7 @@ signoff-run: views
 
 signoff: all views
 	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check handoff-check \
-	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check)
+	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check eco-mask-layers)
 
 # Sign-off's power check alone, on the routed layout, and its breakdown by
 # unit and register group. POWER_BEFORE names an earlier run's output folder
@@ -499,7 +499,7 @@ order-check:
 # folder of its own. Its views, GDS and clock report come from the rules
 # above, run again with BUILD set to that folder.
 .PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check eco-xcheck eco-handoff-check
-.PHONY: eco-recursion-equivalence eco-equivalence-fault
+.PHONY: eco-recursion-equivalence eco-equivalence-fault eco-mask-layers eco-mask-layers-demo
 
 # the rules below belong to the base build's make, not to the runs that it
 # starts in the ECO folder
@@ -556,7 +556,7 @@ eco-clock-report: eco-views
 eco-handoff-check:
 	@$(eco_make) handoff-check
 
-eco: eco-synth eco-route eco-views
+eco: eco-synth eco-route eco-views eco-mask-layers
 
 all: eco
 
@@ -643,6 +643,32 @@ eco-equivalence-fault: $(ECO_BUILD)/route.odb
 	  echo "whole: not run (ECO_FAULT_WHOLE=$(ECO_FAULT_WHOLE))"; \
 	fi; \
 	test $$failed -eq 0 && echo "FAULT FOUND: $(ECO_FAULT_NET)"
+
+# GDS layers that differ between the two revisions' hand-off GDS, the
+# masks of the respin. The list fails when a layer below mcon differs.
+MASK_LAYERS := $(ECO_BUILD)/handoff/mask_layers.txt
+mask_layers = $(PYTHON) flow/mask_layers.py $(1) $(2) --top $(TOP) --layers $(KIT_LAYERS) --threads $(THREADS) -o $(3)
+
+$(MASK_LAYERS): $(HANDOFF)/$(TOP).gds $(ECO_BUILD)/handoff/$(TOP).gds flow/mask_layers.py
+	@$(call mask_layers,$(HANDOFF)/$(TOP).gds,$(ECO_BUILD)/handoff/$(TOP).gds,$@.new) > /dev/null; status=$$?; \
+	  cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+eco-mask-layers: $(MASK_LAYERS)
+
+# The ECO revision's GDS against a copy of it with one cell moved by a
+# site must fail the list, with poly among the layers below mcon.
+MASK_DEMO := build/mask-demo
+
+eco-mask-layers-demo:
+	@test -s $(ECO_BUILD)/handoff/$(TOP).gds || { echo "$(ECO_BUILD)/handoff/$(TOP).gds is missing: run make eco first"; exit 1; }
+	rm -rf $(MASK_DEMO)
+	mkdir -p $(MASK_DEMO)
+	$(PYTHON) tests/eco/move_cell.py $(ECO_BUILD)/handoff/$(TOP).gds $(MASK_DEMO)/moved.gds --top $(TOP)
+	@$(call mask_layers,$(ECO_BUILD)/handoff/$(TOP).gds,$(MASK_DEMO)/moved.gds,$(MASK_DEMO)/mask_layers.txt) > /dev/null; \
+	  status=$$?; grep -E '^(FAIL|ERROR|verdict)' $(MASK_DEMO)/mask_layers.txt; echo "exit $$status"; \
+	  test $$status -eq 1 && grep -q '^FAIL  poly.drawing 66/20 differs$$' $(MASK_DEMO)/mask_layers.txt && \
+	  echo "MOVE FOUND: the list fails on a moved cell"
+	rm -f $(MASK_DEMO)/moved.gds
 
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 
