@@ -277,3 +277,65 @@ the timing of the gates (setup loses at most the gate's subtree delay, hold
 at the fast corner gets easier), reset against latch-based gates, scan shift
 with ``scan_en`` forcing every gate on, the latency (gating moves no cycle of
 the schedule), the ECO's cell count, and the frozen recursions.
+
+Release 1.2: spare cells and a metal-only ECO revision
+------------------------------------------------------
+
+The plan for release 1.2 (spare cells in the base revision, and the ECO
+revision as a metal-only change made from them) was reviewed by a reviewer
+who had no part in the change and read the requirements, the plan's section
+on release 1.2 and the sign-off command's notes on frozen layers and
+spares. The plan was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The smallest scaler from a group's types is a ripple of six full
+       adders a copy, twelve for both. With one full adder a group they come
+       from six or more groups along several hundred micrometres, and the
+       carry crosses six groups: about 8 ns against about 7.2 ns of slack
+       without any scaler.
+     - high
+     - Both copies are synthesized from the spare types at the 2.5 ns
+       target of the release 1.1.1 scaler and counted by type. A cluster
+       with those counts and half again lies within 50 um of the two
+       extrinsic registers. The budget is taken from the ECO revision made
+       on the release 1.2 base before the base is released.
+     - The ECO stage's report of the extrinsic-to-page-write paths before
+       and after the change at every corner, the whole sign-off of
+       ``tdec_eco``, and the spare counts used against those placed
+       (record Release 1.2: spare cells and a metal-only ECO).
+   * - M2
+     - With spare groups dont_touch as a whole, each spare scan flop is
+       dont_touch, and a dont_touch flop on the clock net stops the tree
+       builder. Hanging the flops on leaf nets after the tree instead adds
+       15 to 30 fF to balanced leaves, more than the 0.011 ns by which
+       release 1.1.1 met the 0.3 ns register spread.
+     - medium
+     - Only the spare gates and tie cells are dont_touch. The spare flops
+       are on ``clk`` before the tree is built, so the builder balances
+       them, and the clock report's targets are closed on the release 1.2
+       base.
+     - ``make clock-report`` on the release 1.2 base, and the tree stage's
+       log.
+   * - M3
+     - The mcon contact (li1 to met1) comes before met1. The base ties every
+       spare input, so those pins have contacts, but the open spare outputs
+       have none. The scaler uses about 30 spare outputs, each needing a new
+       contact, so on wafers held before met1 the ECO cannot be built, and
+       neither the frozen base layers nor met5 and via4 would show it.
+     - medium
+     - The wafers are held after li1, before mcon. The ECO revision's frozen
+       layers include li1, so that any change below mcon fails, and the
+       hand-off's list of changed layers names mcon among the new masks.
+     - The ECO revision's frozen check, and the hand-off's list of changed
+       GDS layers (``make eco-mask-layers``).
+
+The reviewer reported these three findings and no others.

@@ -954,12 +954,123 @@ SNR dB  iter 5 BER, base    iter 5 BER, ECO     blocks with errors,
 12      0                   0                   0 and 0 of 6
 ======  ==================  ==================  ==================
 
-The revision's RTL is the base RTL with the inner SISO taken from
-``eco/rtl/``, where the scaler module ``tdec_extrinsic_scale`` drives
-``wr_ext2`` and ``wr_ext1``. The ECO revision is made on the base revision's
-routed layout: the clock tree, the macros and the pins stay as they are, at
-most 150 cells are added and at most 400 moved (fill cells not counted), and
-no register is added.
+The revision's RTL is a copy of ``rtl/`` to which make applies the patch
+``eco/extrinsic_scale.patch``. The patch adds the scaler module
+``tdec_extrinsic_scale`` and instantiates it twice in the inner SISO, where
+it drives ``wr_ext2`` and ``wr_ext1``. For an 8-bit input, 3e/4 lies between
+-96 and +95, so the saturation never acts and synthesis removes it.
+
+From release 1.2 on, the revision is a metal-only change of the base
+revision (see `Spare cells`_). Base wafers are held after li1, before the
+mcon contacts. The revision uses the same cells in the same places, and
+only mcon, met1 to met4 and the vias between them are new masks. No cell
+is added, moved or resized, and no register is added.
+
+Spare cells
+-----------
+
+The base revision carries spare cells for the ECO revision and for later
+changes. All of them are placed and tied in the base layout, and none is
+in the RTL. Every input of a spare gate is held low by a tie cell
+(``sky130_fd_sc_hd__conb_1``) of its own group, and the outputs are left
+open. The spare gates and tie cells are dont_touch. The spare flops are not,
+because a dont_touch flop stops the clock tree builder.
+
+=================  =====  ==========================================================
+Group              Count  Cells of each group
+=================  =====  ==========================================================
+grid group         81     2 ``inv_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
+                          ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``,
+                          ``fa_1``, ``buf_2``, ``buf_4``, 2 ``diode_2``,
+                          ``sdfxtp_1`` and one tie cell (16 cells)
+ECO-site cluster   1      the scaler's cells with half again, 12 ``buf_4``,
+                          12 ``buf_8``, 16 ``diode_2`` and one tie cell for
+                          every 12 cells (177 cells)
+=================  =====  ==========================================================
+
+The grid groups stand on a 150 um grid over the core. A grid point that
+falls inside a macro halo, a soft blockage or outside the rows gets no
+group, which leaves 81 of the 150 points. Each group is placed around its
+point after the first global placement, its tie cell first with a free site
+on each side (a tie cell that abuts some cells breaks a poly rule) and then
+its cells, each at the free site nearest to the point. The placement script
+finds free sites by querying the rows, the tap cells, the macros and the
+blockages, and fixes the spare cells in place, so later placement steps
+work around them.
+
+The spare flops join the design before the scan chains are stitched. Their
+clock pins are on ``clk`` when the tree is built, so the tree builder
+balances them like every other register, and their scan enables are on
+``scan_en``. The stitching orders them with the other flops by location,
+and their data inputs stay tied low. A metal-only change can add neither a clock
+sink nor a chain member, so a later change that needs a flop takes one of
+these.
+
+The cluster is sized from the ECO revision's scaler. Synthesis builds
+``tdec_extrinsic_scale`` from the spare types alone (every other cell of the
+library barred), at the 2.5 ns target between its ports that the scaler of
+release 1.1.1 has. Without that target, synthesis builds a ripple of six
+full adders, which takes about 7.7 ns at ss_100C_1v60. The result is 41
+cells a copy:
+
+============  ====  =================
+Type          Copy  Cluster (2 x 1.5)
+============  ====  =================
+``o21ai_1``   10    30
+``nand2_1``   8     24
+``inv_1``     7     21
+``a21oi_1``   5     15
+``nor2_1``    5     15
+``xnor2_1``   4     12
+``xor2_1``    1     3
+``buf_2``     1     3
+============  ====  =================
+
+The strong buffers drive the page-write wires, and the diodes are there for
+antenna repairs. In the place stage, after the timing-driven global
+placement, the 16 extrinsic registers (``u_inner_siso.u_llr.ext2`` and
+``ext1``) are gathered at their median, and the cluster is placed around
+them. No cluster cell lies farther than 50 um from that point (26.8 um in
+the release layout, counted along x and y). The
+counts follow the scaler's netlist, which make builds before the place
+stage.
+
+The spares add 1,473 cells of 10,791 um\ :sup:`2`, 1.9% of the placed
+cells and 1.2% of the cell area. The scan cell area from synthesis fills
+45.5% of the area that macros and halos leave, where it filled 44.9%
+without the spares.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO stage works on the routed base database in three sessions and a
+merge of their results:
+
+#. The edit session takes the scaler's netlist, which sized the cluster,
+   and assigns each of its cells to a free spare of the same type. The cells
+   are taken in order from the scaler's inputs to its outputs, each to the
+   free spare nearest to the mean of the pins that its inputs connect to.
+   The inputs of each spare come off their tie net, and its pins are
+   connected as the netlist says. Each scaler output then drives a strong
+   spare buffer (``buf_8`` or ``buf_4``, the nearest free one), which
+   drives the page-write loads. As in release 1.1.1, the next chain member's
+   scan input stays on the extrinsic register, and every functional load
+   moves to the scaler's output. The wires of every changed net are removed.
+#. The route session reads the edited layout and turns every other net
+   into a special net, its wires into special wires of the same shapes,
+   so that the router keeps them and routes only the changed nets around
+   them, on met1 to met4.
+#. A script puts the routes of the changed nets into the edited layout and
+   counts cells added, removed, moved and resized against the base layout.
+   It fails if any of these is not zero, or if a net outside the changed
+   ones differs.
+#. The last session reads the merged layout, checks placement and antennas,
+   and reports timing, slew and capacitance.
+
+The spare cells' positions and the base layout's other wires are thus kept
+exactly, and the sign-off configuration of the revision freezes the base
+layers (the same cells in the same places, fill too), the clock tree, the
+pins, their order, the outline, the ports and the li1, met5 and via4 layers.
 
 RTL freeze
 ----------
