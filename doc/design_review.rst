@@ -311,7 +311,7 @@ spares. The plan was changed for each finding.
      - The ECO stage's report of the extrinsic-to-page-write paths before
        and after the change at every corner, the whole sign-off of
        ``tdec_eco``, and the spare counts used against those placed
-       (record Release 1.2: spare cells and a metal-only ECO).
+       (records Spare cells and a metal-only ECO, and Release run 1.2).
    * - M2
      - With spare groups dont_touch as a whole, each spare scan flop is
        dont_touch, and a dont_touch flop on the clock net stops the tree

@@ -2,8 +2,10 @@ Integration notes
 =================
 
 ``tdec`` is delivered as a hard macro in two revisions, the base revision and
-the ECO revision ``tdec_eco``. Both have the same outline, pins, clock tree
-and macros, so one chip floorplan and one chip clock tree serve either. The
+the ECO revision ``tdec_eco``. Both have the same outline, pins, clock tree,
+macros and cells, so one chip floorplan and one chip clock tree serve
+either, and from release 1.2 the ECO revision differs only in the masks from
+mcon up (`Revisions`_). The
 behaviour at the ports is given in :doc:`interface`, and the figures below
 name the run that made them (records in ``runs/``).
 
@@ -80,7 +82,7 @@ met4 and met5. The LEF obstructs li1 to met5 over the whole outline, so the
 chip must not route over the block, and its wires reach the pins from
 outside the outline.
 
-The pins of releases 1.1 and 1.1.1 are those of release 1.0, set from its routed DEF
+The pins of releases 1.1, 1.1.1 and 1.2 are those of release 1.0, set from its routed DEF
 (``flow/pins.tcl``), and the floorplan check finds every pin, the die and the
 macros equal to that DEF's. The positions below are the pin centres in um
 from the lower left corner, and the ECO revision keeps every pin.
@@ -127,13 +129,13 @@ Figure                                     Base          ECO
 =========================================  ============  ============
 static IR drop per rail, limit 3%          0.39%         0.39%
                                            (7.0 mV)      (7.0 mV)
-power on the workload, limit 128 mW        119.5 mW      119.4 mW
+power on the workload, limit 128 mW        122.1 mW      122.1 mW
 =========================================  ============  ============
 
 The figures are from the whole sign-off runs on the release layouts
-(Release run 1.1.1), routed DEF sha256 ``21daf0b0...`` (base) and
-``1399836c...`` (ECO). Release 1.1 drew 118.6 mW and 118.5 mW, release 1.0
-151.2 mW and 151.0 mW.
+(Release run 1.2), routed DEF sha256 ``90eb4066...`` (base) and
+``c9d6c62f...`` (ECO). Release 1.1.1 drew 119.5 mW and 119.4 mW, before the
+spare cells, release 1.0 151.2 mW and 151.0 mW.
 
 The drop is taken with ideal supplies on the 96 met5 pin shapes of each
 rail. The drop of the chip's grid up to these pins adds to the block's own,
@@ -163,20 +165,19 @@ Corner          Mean (ns)  Registers,        Farthest SRAM   Model tree path,
                            earliest and      pin from the    min and max (ns)
                            latest (ns)       mean (ns)
 ==============  =========  ================  ==============  ================
-ss_100C_1v60    4.359      4.223, 4.512      +0.140          4.085, 4.373
-tt_025C_1v80    2.418      2.331, 2.500      +0.087          2.255, 2.429
-ff_n40C_1v95    1.608      1.537, 1.666      +0.049          1.487, 1.616
+ss_100C_1v60    4.387      4.262, 4.556      +0.123          4.106, 4.400
+tt_025C_1v80    2.429      2.343, 2.521      +0.081          2.258, 2.436
+ff_n40C_1v95    1.616      1.547, 1.678      +0.054          1.491, 1.622
 ==============  =========  ================  ==============  ================
 
 The first three columns are the base revision's clock report in the
-release run (Release run 1.1.1), on the hand-off SPEF files. The ECO
-revision's report differs by at most 4 ps. The model tree paths are the
-first entries of the ``min_clock_tree_path`` and ``max_clock_tree_path``
-tables of the base set's timing models. At ss_100C_1v60 the registers
-spread over 0.289 ns and the farthest SRAM pin (``u_sym2.u_macro/clk1``)
-lies 0.140 ns after the mean, within the block's own targets of 0.3 and
-0.2 ns; release 1.1 missed both there (0.456 and 0.256 ns). Sign-off's
-port register skew is 0.112 ns at most.
+release run (Release run 1.2), on the hand-off SPEF files, with the 81
+spare flops among the registers. The ECO revision's report differs by at
+most 2 ps. The model tree paths are the first entries of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the base
+set's timing models. At ss_100C_1v60 the registers spread over 0.294 ns
+and the farthest SRAM pin (``u_ext3.u_macro/clk0``) lies 0.123 ns from the
+mean, within the block's own targets of 0.3 and 0.2 ns.
 
 Port timing
 -----------
@@ -211,17 +212,17 @@ unconstrained.
 =========================================  ==============  ==============
 Slack in the block (ns)                    Base            ECO
 =========================================  ==============  ==============
-setup, func, ss_100C_1v60                  +0.229          +0.232
-hold, func, ff_n40C_1v95                   +0.061          +0.061
-setup, shift, ss_100C_1v60                 +17.78          +17.79
-worst port margin of the timing models,    +2.767          +2.769
+setup, func, ss_100C_1v60                  +0.378          +0.378
+hold, func, ff_n40C_1v95                   +0.076          +0.076
+setup, shift, ss_100C_1v60                 +17.67          +17.67
+worst port margin of the timing models,    +3.126          +3.126
 setup, func, ss_100C_1v60
-worst port margin of the timing models,    +0.121          +0.121
+worst port margin of the timing models,    +0.052          +0.052
 hold, func, ff_n40C_1v95
 =========================================  ==============  ==============
 
 The slacks are from the whole sign-off runs on the release layouts (Release
-run 1.1.1), and the port margins from the release run's hand-off checks of
+run 1.2), and the port margins from the release run's hand-off checks of
 both sets, all at ``scan_in``. The margins are low by up to the clock tree's spread
 (`Hand-off check`_).
 
@@ -232,12 +233,13 @@ Reset and test
 release is synchronized inside the block by two flops. The first input word
 accepted after a reset is given in :doc:`interface`.
 
-All 16,706 flops are scan flops in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. Every chain holds 1,044 flops except the chains on ports
-1 and 9, which hold 1,045, so a load takes 1,045 shift cycles (41.8 us at
-25 MHz). The lengths are from the scan report of the base revision's layout
-of release 1.1.1 (``reports/scan_chains.rpt``), and the ECO revision keeps the
-same chains. The 329 clock gates take ``scan_en`` as their test enable, so
+All 16,787 flops are scan flops in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``: the 16,706 of the RTL and the 81 spare flops. Every chain
+holds 1,049 flops except the chains on ports 4, 9 and 14, which hold 1,050,
+so a load takes 1,050 shift cycles (42.0 us at 25 MHz). The lengths are
+from the scan report of the base revision's layout of release 1.2
+(``reports/scan_chains.rpt``), and the ECO revision keeps the same chains.
+A spare flop's data input is tied low, so it captures 0. The 329 clock gates take ``scan_en`` as their test enable, so
 every gated flop shifts.
 
 ==============  ===============  ======================================================
@@ -281,34 +283,47 @@ Revisions
 ---------
 
 The ECO revision scales the inner decoder's extrinsic values by 3/4
-(specification, ECO revision). It is made on the base revision's routed
-layout, so the two differ only inside the block.
+(specification, ECO revision). From release 1.2 on it is a metal-only
+change of the base revision, made from the base revision's spare cells
+(specification, Spare cells), so the two differ only inside the block and
+only in the masks from mcon up. Base wafers that are to take the ECO
+revision must be held after li1, before the mcon contacts.
 
 =========================================  ===========================  ===========================
 Item                                       ECO against base             Run
 =========================================  ===========================  ===========================
 ports, pins and their order, outline,      unchanged                    ECO sign-off (frozen)
-macros, clock tree
-cells added, moved                         78 and 10 fill, 0            ECO stage of the release run
-extrinsic register to page write           +2.862 ns in the ECO         ECO stage of the release run
-register, setup slack at ss                stage's report
+macros, clock tree, cells and their
+places, fill, met5 and via4
+cells added, removed, moved, resized       0, 0, 0, 0                   ECO stage of the release
+                                                                        run, ECO sign-off
+nets with new wiring                       131 of 77,143, no other      ECO stage and ECO sign-off
+                                           wire touched                 of the release run
+GDS layers that differ (masks of the       mcon, met1, via, met2,       ``make eco-mask-layers`` in
+respin)                                    via2, met3, via3, met4       the release run
+extrinsic register to page write           +1.998 ns in the ECO         ECO stage of the release run
+register, setup slack at ss                stage's report (+8.680 ns
+                                           in the base)
 other slack of the block, latency,         unchanged                    ECO sign-off, route and ECO
 schedule, scan chains                                                   stage reports
-clock arrivals                             within 3 ps                  clock reports of the release
-                                                                        run
-port margins of the timing models          within 5 ps                  hand-off checks of the
-                                                                        release run
 decoded data                               fewer bit errors where five  specification, ECO revision
                                            iterations do not correct
                                            every block
 =========================================  ===========================  ===========================
 
+The list of changed GDS layers lies beside the ECO revision's hand-off set
+as ``mask_layers.txt``, with the XOR area of each changed layer. It is
+written by ``make eco-mask-layers``, which fails when a layer below mcon
+differs, and it is not part of the set's ``SHA256SUMS``. The sign-off
+command's frozen check counts each new mcon contact as an li1 change, so
+its li1 item stands open for a fault of the command (see the release
+notes), and this list shows li1 and every lower layer unchanged.
+
 The changed paths run between registers, so the port arcs of the two
 revisions' timing models differ only by the coupling of the new wires. The
-frame decoder sees the
-same packets at the same times, with data bytes and the status counts of
-weak and marginal decisions that may differ where the channel leaves errors
-after five iterations.
+frame decoder sees the same packets at the same times, with data bytes and
+the status counts of weak and marginal decisions that may differ where the
+channel leaves errors after five iterations.
 
 Recursion equivalence
 ---------------------
@@ -324,9 +339,9 @@ recursion-equivalence`` writes it into the set of the build folder.
 Revision   Verdict                    Run
 =========  =========================  ==========================================
 base       ``RECURSION EQUIVALENT``   hand-off check of the base set in the
-                                      release run of 1.1.1 (``21daf0b0...``)
+                                      release run of 1.2 (``90eb4066...``)
 ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set in the
-                                      release run of 1.1.1 (``1399836c...``)
+                                      release run of 1.2 (``c9d6c62f...``)
 =========  =========================  ==========================================
 
 Hand-off check

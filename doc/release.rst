@@ -2,8 +2,123 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 of ``tdec`` is commit 51876a9 (tag ``release-1.2``). It is
+release 1.1.1 with spare cells in the base revision and the ECO revision
+rebuilt from them as a metal-only change, for base wafers held after li1.
+The function, the latency of 15,193 cycles, the constraints, the outline,
+the macros, the pins and the locked limits are those of release 1.1.1.
+Commits after 51876a9 bring the documents and run records up to date with
+the release run. Release 1.1.1 (3b43880) stays at its own commit and was not
+built again for this release.
+
+The base revision is signed off: its whole sign-off on the release layout
+gives SIGNOFF PASS with the locked limits, power goal included, and the
+project's own checks pass, the clock report included. The ECO revision is
+not signed off. Its whole sign-off gives SIGNOFF OPEN: every check passes
+but the frozen check's li1 item, which stands in ``signoff/pending`` as a
+fault of the sign-off command (below). The project's comparison of the two
+revisions' GDS, which stands in for that item, shows li1 and every layer
+below mcon unchanged.
+
+What changed from 1.1.1
+-----------------------
+
+* Spare cells. 81 groups of 16 cells on a 150 um grid, each with a scan
+  flop, and a cluster of 177 cells at the gathered extrinsic registers,
+  sized from the scaler that synthesis builds from the spare types alone
+  (specification, Spare cells). 1,473 cells and 10,791 um\ :sup:`2` in all,
+  1.2% of the cell area. The spare flops are on ``clk`` before the tree is
+  built and stitched into the 16 scan chains.
+* ECO revision. The scaler's 82 cells and 16 output buffers are taken from
+  the cluster, and only the 131 changed nets are routed, with every other
+  net held. No cell is added, removed, moved or resized. The masks of the
+  respin are mcon, met1 to met4 and via to via3.
+* The ECO revision's RTL change is the patch ``eco/extrinsic_scale.patch``,
+  which make applies to a copy of ``rtl/``.
+* The clock balance on the routes has a late window of 0.08 ns in place of
+  0.10 ns, which took the register spread at ss_100C_1v60 from 0.301 ns to
+  0.294 ns with the spares in place (record Spare cells and a metal-only
+  ECO).
+* The price: 2.6 mW more power (122.1 mW against 119.5 mW), of which
+  1.9 mW are the clock tree's, and the extrinsic-to-page-write paths of the
+  ECO revision keep 2.0 ns of setup slack at ss_100C_1v60, where the plan
+  had about 4 ns.
+
+Layouts
+-------
+
+==========  ==========================  ==========================  ===========
+Revision    Routed DEF sha256           Routed netlist sha256       Sign-off
+==========  ==========================  ==========================  ===========
+base        ``90eb4066...``             ``e60a6269...``             SIGNOFF PASS
+ECO         ``c9d6c62f...``             ``22f38be3...``             SIGNOFF OPEN
+==========  ==========================  ==========================  ===========
+
+The working build of the same commit gave the same routed DEFs and
+netlists as the release run.
+
+Misses and open items
+---------------------
+
+The release run took 2 h 27 min, and 13 of its 14 steps passed. The step
+that failed is the ECO revision's whole sign-off, which ended SIGNOFF OPEN
+on the one item below; its other 29 checks passed. The sign-off command
+gave its ``lock`` check as not applicable in the release clone, which lies
+outside the project's folder; ``signoff run ... --only lock`` of both
+revisions in the project's folder passed.
+
+* The ECO revision's frozen li1 item (``signoff/pending``). The sign-off
+  command counts a via on its bottom and top layers, so each of the 127 new
+  mcon contacts (``L1M1_PR``) at the spare outputs and at inputs whose
+  contact moved counts as an li1 change. A contact's li1 shape is the
+  contact's own 0.17 um square, inside the cell's li1 pin, and the
+  project's GDS comparison finds the merged li1 geometry and every lower
+  layer of the two revisions equal. No metal-only change that needs new
+  contacts can pass this item, so it is listed as a fault of the command,
+  and the ECO revision is not signed off.
+* The extrinsic-to-page-write paths of the ECO revision keep +1.998 ns of
+  setup slack at ss_100C_1v60 (+8.680 ns in the base). The plan had about
+  4 ns. The extrinsic registers drive seven scaler inputs and a scan
+  neighbour that their gathering at the cluster moved away from them.
+* The clock report's margin at ss_100C_1v60 is thinner than in 1.1.1: a
+  register spread of 0.294 ns against the target of 0.3 ns.
+* The spares cost 2.6 mW (122.1 mW against 119.5 mW), more than the 0.4 mW
+  that the plan gave the spare flops, because the clock tree grew by
+  1.9 mW around the fixed spare cells.
+* The whole-netlist fault proofs stay undecided: on the working build of
+  the release commit the recursion fault job ended INCONCLUSIVE after
+  910 s and the ECO fault job after 886 s, while the RTL proof and both
+  scaler site checks found their faults (record Release run 1.2).
+* Open items carried from 1.1.1: mutant survivors 4, 10, 93, 98 and 108
+  judged by reading only; 12 RTL compare points on random cycles; test-mode
+  paths not proved; cells 63,456 against the estimate of 38,000;
+  typical-only SRAM timing and power; DRC without density and with SRAM
+  black boxes; glitch power left out of the power figure.
+
+Run and not run
+---------------
+
+Run at the release commit: the release run above. ``.ci/run`` ran from a
+clean clone of commit 08df6f2 with an empty ``HOME`` (``make ci``: 7
+passed, 0 failed); the two commits after it up to the release commit change
+only documents, a run record and the sign-off record, which CI does not
+compare. Run on the working build of the same commit, whose
+routed DEFs and netlists equal the release run's: the renewal of the
+record, the fault runs, ``make eco-mask-layers-demo`` (exit 1 on a GDS with
+one cell moved, as required) and the clock balance trials of the record
+Spare cells and a metal-only ECO. Not run: a metal-only ECO on base wafers
+of another process lot, any timing of the block inside a chip, a
+gate-level simulation with back-annotated delays, a current-density check,
+and any measurement of silicon.
+
+
 Release 1.1.1
 =============
+
+Release 1.2 above replaces this release for integration.
 
 Release 1.1.1 of ``tdec`` is commit 3b43880 (tag ``release-1.1.1``). It
 is release 1.1 with its three misses mended in the flow alone: the RTL,

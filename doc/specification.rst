@@ -598,7 +598,8 @@ Test structures
 ---------------
 
 All flops become scan flops and are stitched after placement into 16 chains
-by location, balanced within one flop. The scan ports stand in the RTL, with
+by location, balanced within one flop. The 81 spare flops of the base
+revision (see `Spare cells`_) are stitched with them. The scan ports stand in the RTL, with
 ``scan_out`` tied low until stitching. No chain ends on the reset
 synchronizer's first stage. The shift mode is timed at 25 MHz.
 
@@ -794,17 +795,20 @@ if less time lies outside the window while the spread grew by at most
 After the registers, an SRAM clock pin that arrives earlier than the window
 gets a buffer of its own in front of the pin. The same balance runs again
 in the route stage on the routed layout, with each round's changes placed,
-routed and extracted, on a window of 0.10 ns, because the routed tree
-differs from the trial global route by up to 0.1 ns, branch by branch.
+routed and extracted, on a window of 0.10 ns before the mean and 0.08 ns
+after it, because the routed tree differs from the trial global route by up
+to 0.1 ns, branch by branch, and the latest branches come out about 0.03 ns
+later against the mean in the kit's extractor than in the router's.
 
 The builder misjudges the delay behind each clock gate, so with the 329
 gates whole gated branches come out early or late in their own direction.
 The latest are the outer SISO's window rows, whose 48 registers a row lie
 along 1,000 um of the east edge behind three buffer levels. With the
 balance on the routes, the register spread at ss_100C_1v60 is within the
-0.3 ns target by about 0.01 ns (record ECO limits and clock balance);
-release 1.1, without it, missed the target there (0.456 ns) and the SRAM
-pin limit (0.256 ns).
+0.3 ns target by 0.006 ns with the 81 spare flops among the registers
+(record Spare cells and a metal-only ECO); release 1.1, without the
+balance on the routes, missed the target there (0.456 ns) and the SRAM pin
+limit (0.256 ns).
 
 Clock gating and power
 ----------------------
@@ -894,7 +898,9 @@ layout of 1.1, with its clock balance and the pins of release 1.0, draws
 118.6 mW in the base revision and 118.5 mW in the ECO revision (record
 Release run 1.1). The clock balance on the routes of release 1.1.1 adds
 0.9 mW in the clock tree: 119.5 mW and 119.4 mW (record Release run
-1.1.1). The plan's further means (the equalizer's rings as
+1.1.1). The spare cells of release 1.2 add 2.6 mW, 1.9 mW of it in the
+clock tree and about 0.4 mW in the spare flops: 122.1 mW in both revisions
+(record Release run 1.2). The plan's further means (the equalizer's rings as
 rows, the buffering below the gates, the SRAM ports' clocks in idle cycles)
 were not needed. The SRAMs' clock pins draw the same energy for every edge
 whether a port is selected or not, so their selects alone would have saved

@@ -13,13 +13,38 @@ the kit's extraction rules (routed DEF sha256 ``b3ebaa25...``, ECO
 1.0 (routed DEF sha256 ``3d4f38b8...``, ECO ``3d3c6438...``). The fifth,
 the layout of release 1.1.1, is built by ``make`` at commit 3b43880, with
 the clock balance on the routes and the ECO stage's repair of its own nets
-(routed DEF sha256 ``21daf0b0...``, ECO ``1399836c...``). The flow
+(routed DEF sha256 ``21daf0b0...``, ECO ``1399836c...``). The sixth, the
+layout of release 1.2, is built by ``make`` at commit 51876a9, with the
+spare cells and the metal-only ECO revision (routed DEF sha256
+``90eb4066...``, ECO ``c9d6c62f...``). The flow
 rebuilds byte-identical results from the same commit, so the stage reports of any build folder made from it hold these
 figures. Setup slack is at ss_100C_1v60 and hold slack the worst of the
 three corners, both in mode ``func``.
 
 Table of runs
 -------------
+
+Release 1.2 layout, commit 51876a9:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+synthesis       ideal, by fanout   -2.961    -2,157.6    \-        \-         \-     2.100       19
+placement       placement          0.409     0.000       0.045     92         \-     2.275       19
+clock tree      trial global       0.426     0.000       0.066     \-         \-     2.331       19
+                route
+global route    global routes      0.386     0.000       0.071     344        \-     2.327       19
+route           router's, kit max  0.209     0.000       0.063     \-         0      2.331       19
+views           OpenRCX            0.378     0.000       0.065     \-         \-     \-          19
+sign-off        sign-off's own     0.3783    0.000       0.0759    \-         0      2.303       19
+ECO stage       router's, kit max  0.209     0.000       0.063     \-         0      \-          19
+ECO sign-off    sign-off's own     0.3783    0.000       0.0759    \-         0      2.303       19
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+The synthesis equals that of release 1.1.1. The spare cells are placed
+from the scan stitching stage on, and the ECO stage changes no cell, so its
+timing equals the route stage's within 2 ps.
 
 Release 1.1.1 layout, commit 3b43880:
 
@@ -167,6 +192,12 @@ Record                  Content
 17-release-1.1.1        release 1.1.1: ``make signoff`` from a fresh
                         clone, both whole sign-off runs and the project's
                         checks, the fault runs
+18-spare-cells          spare cells in the base, the clock balance's late
+                        window, the metal-only ECO revision and its
+                        frozen check
+19-release-1.2          release 1.2: ``make signoff`` from a fresh clone,
+                        both whole sign-off runs and the project's checks,
+                        the fault runs and the mask list's failing case
 ======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
@@ -175,7 +206,10 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-None on the release 1.1.1 layout: ``make signoff`` passed every step. The
-register clock spread at ss_100C_1v60 meets its target of 0.3 ns by 0.011
+On the release 1.2 layouts, one: the ECO revision's whole sign-off stays
+open on the frozen check's li1 item, a fault of the sign-off command that
+counts each new mcon contact as an li1 change (``signoff/pending``). The
+project's GDS comparison shows li1 and every lower layer unchanged. The
+register clock spread at ss_100C_1v60 meets its target of 0.3 ns by 0.006
 ns. The open weaknesses are listed in the release notes
 (``doc/release.rst``).
