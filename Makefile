@@ -131,13 +131,13 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
-	@$(call stamp,$(BUILD)/cts.odb $(LAYOUT_COMMON) flow/global_route.tcl,$(call layout_run,flow/global_route.tcl))
+	@$(call stamp,$(BUILD)/cts.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/spare_pads.tcl,$(call layout_run,flow/global_route.tcl))
 
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
 	@$(call logged,$(call layout_run,flow/global_route.tcl),global_route)
 
 $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
-	@$(call stamp,$(BUILD)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl flow/clock_balance.tcl tools/hooks/clock_trial.tcl tools/hooks/post_route.tcl,$(call layout_run,flow/route.tcl))
+	@$(call stamp,$(BUILD)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl flow/spare_pads.tcl flow/clock_balance.tcl tools/hooks/clock_trial.tcl tools/hooks/post_route.tcl,$(call layout_run,flow/route.tcl))
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	@$(call logged,$(call layout_run,flow/route.tcl),route)
@@ -416,6 +416,13 @@ $(BUILD)/reports/clock_%.rpt: $(HANDOFF)/$(TOP)_%.spef flow/clock_report.tcl $(S
 
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/reports/clock_$(corner).rpt)
 	@tclsh flow/clock_summary.tcl $(BUILD)/reports "$(CLOCK_CORNERS)" $(CLOCK_REGISTER_SKEW) $(CLOCK_SRAM_OFFSET) $(CLOCK_SRAM_PINS)
+
+# The pad check must pass the routed base and fail a copy in memory with
+# one pad moved a site west, onto another pin.
+.PHONY: pad-check-demo
+pad-check-demo: $(BUILD)/route.odb
+	@$(call layout_run,tests/eco/pad_move.tcl) > $(BUILD)/logs/pad_move.log 2>&1; status=$$?; \
+	  grep -E '^(pad check|  spare|moved|PAD MOVE)' $(BUILD)/logs/pad_move.log; exit $$status
 
 # project checks on the routed block
 scan-check: $(BUILD)/route.odb

@@ -19,6 +19,19 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 check_placement
+
+# Contacts and met1 pads on the open spare outputs, after the last
+# legalization and before the routes, checked to lie inside their pins.
+# Spare cells are fixed since their placement, so the pads stay on them.
+source flow/spare_pads.tcl
+set pad_report [open $build/reports/$stage.spare_pads.rpt w]
+puts "spare pads: [spare_pads_draw $pad_report]"
+set pad_failures [spare_pads_check $pad_report]
+close $pad_report
+if {$pad_failures} {
+  error "$pad_failures spare pads fail their check, see $build/reports/$stage.spare_pads.rpt"
+}
+
 global_route -allow_congestion
 estimate_parasitics -global_routing
 

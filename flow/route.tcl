@@ -41,11 +41,20 @@ global_connect
 check_placement
 check_antennas -report_file $build/reports/$stage.antenna.rpt
 
+# the spare pads once more, after the repairs on the routes
+source flow/spare_pads.tcl
+set pad_report [open $build/reports/$stage.spare_pads.rpt w]
+set pad_failures [spare_pads_check $pad_report]
+close $pad_report
+
 report_stage $stage 1 routed
 set untimed_gates [report_gating_corners $build/reports/$stage.corners.rpt func]
 write_db $build/$stage.odb
 write_def $build/$stage.def
 write_verilog $build/$stage.v
+if {$pad_failures} {
+  error "$pad_failures spare pads fail their check, see $build/reports/$stage.spare_pads.rpt"
+}
 if {$untimed_gates} {
   error "$untimed_gates clock gates without a timed enable, see $build/reports/$stage.corners.rpt"
 }

@@ -309,3 +309,134 @@ proc spare_cluster_counts {} {
   }
   return $counts
 }
+
+# Scan order of the registers that the placement gathers. Chains ordered by
+# place would leave each gathered register driving the scan input of a
+# neighbour where the register was before the gathering. Each of them leaves
+# its chain (its neighbours are joined), and all go in as one run ahead of
+# the scan flop nearest to their median, so that each drives the next one
+# beside it. Chain lengths change, and the chain report is written again
+# from the netlist.
+proc spare_chain_next {net} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SCD" && [$inst findITerm SCD] ne "NULL") ||
+        ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+      lappend next $iterm
+    }
+  }
+  return $next
+}
+
+proc spare_flop_q {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { error "[$inst getName] has no scan output" }
+  return $net
+}
+
+proc spare_chain_gather {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::spare_cluster_registers {
+      if {[string match $pattern [$inst getName]]} { lappend registers $inst }
+    }
+  }
+  if {[llength $registers] == 0} { error "no register matches $::spare_cluster_registers" }
+  set registers [lsort -command spare_by_name $registers]
+  set xs {}
+  set ys {}
+  foreach inst $registers {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set gathered [dict create]
+  foreach inst $registers {
+    if {[$inst findITerm SCD] eq "NULL"} { error "[$inst getName] is not a scan flop" }
+    dict set gathered [$inst getName] 1
+  }
+  # out of the chains
+  foreach inst $registers {
+    set previous [[$inst findITerm SCD] getNet]
+    set next [spare_chain_next [spare_flop_q $inst]]
+    if {[llength $next] != 1} { error "[$inst getName] drives [llength $next] scan inputs" }
+    [lindex $next 0] disconnect
+    [lindex $next 0] connect $previous
+    [$inst findITerm SCD] disconnect
+  }
+  # the nearest other scan flop driven by a flop
+  set best ""
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $gathered [$inst getName]]} continue
+    set net [[$inst findITerm SCD] getNet]
+    if {$net eq "NULL"} continue
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set driven 1 }
+    }
+    if {!$driven} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no scan flop to put the gathered registers ahead of" }
+  # in as one run ahead of it
+  set previous [[$best findITerm SCD] getNet]
+  [$best findITerm SCD] disconnect
+  foreach inst $registers {
+    [$inst findITerm SCD] connect $previous
+    set previous [spare_flop_q $inst]
+  }
+  [$best findITerm SCD] connect $previous
+  puts $report [format "%d registers of the ECO site as one run ahead of %s, %.1f um from their median" \
+    [llength $registers] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# the chain report from the netlist, in the stitcher's format, with its
+# count of flops moved off a chain end
+proc spare_chain_report {path} {
+  set block [ord::get_db_block]
+  set in [open $path]
+  set lines [split [string trimright [read $in]] \n]
+  close $in
+  set header [lindex $lines 0]
+  set footer [lindex $lines end]
+  if {![regexp {^flops (\d+), chains (\d+), moved off a chain end (\d+)$} $footer -> flops chains moved]} {
+    error "$path: last line not read: $footer"
+  }
+  set rows {}
+  set total 0
+  foreach line [lrange $lines 1 end-1] {
+    if {![regexp {^(\d+)\s+(\d+)\s+\d+\s+\S+ -> \S+$} $line -> rank index]} { error "$path: line not read: $line" }
+    set term [$block findBTerm "scan_in\[$index\]"]
+    set net [$term getNet]
+    set order {}
+    while 1 {
+      set next [spare_chain_next $net]
+      if {[llength $next] != 1} { error "chain $index: [llength $next] scan inputs on [$net getName]" }
+      set inst [[lindex $next 0] getInst]
+      if {[string match scan_out_buffer_* [$inst getName]]} break
+      lappend order $inst
+      if {[llength $order] > 100000} { error "chain $index does not end" }
+      set net [spare_flop_q $inst]
+    }
+    lappend rows [format "%-6d %-6d %6d  %s -> %s" $rank $index [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+    incr total [llength $order]
+  }
+  if {$total != $flops} { error "the chains hold $total flops, the stitcher placed $flops" }
+  set out [open $path w]
+  puts $out $header
+  foreach row $rows { puts $out $row }
+  puts $out $footer
+  close $out
+}
