@@ -506,7 +506,7 @@ order-check:
 # folder of its own. Its views, GDS and clock report come from the rules
 # above, run again with BUILD set to that folder.
 .PHONY: eco eco-synth eco-scale eco-route eco-views eco-clock-report eco-equivalence eco-signoff-run eco-scan-check eco-xcheck eco-handoff-check
-.PHONY: eco-recursion-equivalence eco-equivalence-fault eco-mask-layers eco-mask-layers-demo
+.PHONY: eco-recursion-equivalence eco-equivalence-fault eco-mask-layers eco-mask-layers-demo eco-contacts-demo
 
 # the rules below belong to the base build's make, not to the runs that it
 # starts in the ECO folder
@@ -536,7 +536,7 @@ eco-scale: $(ECO_SCALE_CELLS)
 # ECO target can set off a stage of the base build.
 $(ECO_BUILD)/stamps/eco: $(ECO_SCALE_CELLS) FORCE
 	@test -f $(ECO_BASE)/route.odb || { echo "$(ECO_BASE)/route.odb is missing: run make first"; exit 1; }
-	@$(call stamp,$(ECO_BASE)/route.odb $(ECO_SCALE_CELLS) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(LAYOUT_COMMON),$(call layout_run,flow/eco.tcl))
+	@$(call stamp,$(ECO_BASE)/route.odb $(ECO_SCALE_CELLS) flow/eco.tcl flow/eco_contacts.tcl flow/spare_pads.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_contacts.py flow/eco_finish.tcl $(LAYOUT_COMMON),$(call layout_run,flow/eco.tcl))
 
 # Spares take the scaler's cells on the base layout; then only the changed
 # nets are routed, in a session where every other net is held, and their
@@ -548,9 +548,10 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/stamps/eco
 	@$(call logged,ECO_START=$(ECO_BASE)/route.odb ECO_CELLS=$(ECO_SCALE_CELLS) $(call layout_run,flow/eco.tcl),eco_edit)
 	@$(call logged,$(call layout_run,flow/eco_route.tcl),eco_route)
 	@$(call logged,python3 flow/eco_splice.py $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_route.def $(ECO_BUILD)/eco.nets \
-	  $(ECO_BASE)/route.def $(ECO_BUILD)/eco_spliced.def --report $(ECO_BUILD)/reports/eco.changes.rpt,eco_splice)
+	  $(ECO_BASE)/route.def $(ECO_BUILD)/eco_spliced.def --held $(ECO_BUILD)/eco.contacts \
+	  --report $(ECO_BUILD)/reports/eco.changes.rpt,eco_splice)
 	@$(call logged,$(call layout_run,flow/eco_finish.tcl),eco)
-	@cat $(ECO_BUILD)/reports/eco.changes.rpt
+	@cat $(ECO_BUILD)/reports/eco.changes.rpt $(ECO_BUILD)/reports/eco.changes.rpt.contacts
 
 eco-route: $(ECO_BUILD)/route.odb
 
@@ -676,6 +677,28 @@ eco-mask-layers-demo:
 	  test $$status -eq 1 && grep -q '^FAIL  poly.drawing 66/20 differs$$' $(MASK_DEMO)/mask_layers.txt && \
 	  echo "MOVE FOUND: the list fails on a moved cell"
 	rm -f $(MASK_DEMO)/moved.gds
+
+# The ECO stage's contact comparison must fail on a copy of the ECO
+# layout with one contact moved by a met1 pitch and on one with a contact
+# left out, and its pin check must pass a met1 pin and a contacted li1 pin
+# and fail an li1 pin whose tie route is taken away.
+CONTACTS_DEMO := build/contacts-demo
+contact_line := /^ *NEW li1 \( [0-9]+ [0-9]+ \) L1M1_PR$$/
+
+eco-contacts-demo:
+	@test -s $(ECO_BUILD)/route.def || { echo "$(ECO_BUILD)/route.def is missing: run make eco first"; exit 1; }
+	rm -rf $(CONTACTS_DEMO)
+	mkdir -p $(CONTACTS_DEMO)
+	awk 'done == 0 && $(contact_line) { $$4 = $$4 + 340; done = 1 } { print }' $(ECO_BUILD)/route.def > $(CONTACTS_DEMO)/moved.def
+	awk 'done == 0 && $(contact_line) { done = 1; next } { print }' $(ECO_BUILD)/route.def > $(CONTACTS_DEMO)/dropped.def
+	@for copy in moved dropped; do \
+	  python3 flow/eco_contacts.py $(ECO_BASE)/route.def $(CONTACTS_DEMO)/$$copy.def > $(CONTACTS_DEMO)/$$copy.txt; \
+	  status=$$?; echo "$$copy: exit $$status"; grep -E '^(contacts|gone|new|  |CONTACTS)' $(CONTACTS_DEMO)/$$copy.txt; \
+	  test $$status -eq 1 && grep -q '^CONTACTS DIFFER$$' $(CONTACTS_DEMO)/$$copy.txt || exit 1; done
+	@echo "CONTACT CHANGE FOUND: the comparison fails on a moved and on a missing contact"
+	rm -f $(CONTACTS_DEMO)/moved.def $(CONTACTS_DEMO)/dropped.def
+	@$(call layout_run,tests/eco/contact_pins.tcl) > $(CONTACTS_DEMO)/pins.log 2>&1; status=$$?; \
+	  grep -E '^(met1 pin|li1 pin|PIN CHECK)' $(CONTACTS_DEMO)/pins.log; exit $$status
 
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 

@@ -3,6 +3,7 @@ set stage_input $::env(ECO_START)
 source flow/load.tcl
 source flow/reports.tcl
 source $::env(ECO_CELLS)
+source flow/eco_contacts.tcl
 set_propagated_clock [all_clocks]
 set stage eco_edit
 
@@ -134,6 +135,7 @@ proc tie_net {net} {
 
 set spares [dict create]
 set spares_total [dict create]
+set unspaced {}
 foreach inst [$block getInsts] {
   if {![string match "${spare_prefix}_*" [plain_name [$inst getName]]]} continue
   set master [[$inst getMaster] getName]
@@ -142,15 +144,22 @@ foreach inst [$block getInsts] {
   set free 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} { set free 0 }
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set free 0 }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        ![string match "${spare_pad_prefix}_*" [[$iterm getNet] getName]]} { set free 0 }
+  }
+  if {$free && ![eco_inputs_spaced $inst]} {
+    lappend unspaced [$inst getName]
+    set free 0
   }
   if {$free} { dict lappend spares $master $inst }
 }
 
 # The free spare of a master nearest to a point is taken, and its inputs
-# come off their tie.
+# come off their tie. Its outputs come off their pad nets, whose pads pass
+# to the nets that the outputs will drive.
 set changed_nets {}
 set assigned {}
+set pad_nets [dict create]
 proc take_spare {masters point} {
   lassign $point x y
   set best ""
@@ -171,8 +180,15 @@ proc take_spare {masters point} {
   dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $best]
   $best setDoNotTouch 0
   foreach iterm [$best getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
     if {[$iterm isInputSignal]} {
+      eco_record_contacts [$iterm getNet]
       lappend ::changed_nets [$iterm getNet]
+      $iterm disconnect
+    } elseif {[$iterm isOutputSignal]} {
+      eco_record_contacts [$iterm getNet]
+      dict set ::pad_nets [eco_pin_key $iterm] [$iterm getNet]
+      [$iterm getNet] setDoNotTouch 0
       $iterm disconnect
     }
   }
@@ -239,12 +255,14 @@ foreach {register scaler} $eco_registers {
   set moves [dict create]
   dict for {bit inst} [dict get $registers $scaler] {
     set q [output_net $inst]
+    eco_record_contacts $q
     lappend changed_nets $q
     set loads [functional_loads $q 0]
     if {![llength $loads]} {
       error "[$inst getName] has no functional load"
     }
     foreach iterm $loads {
+      eco_record_contacts [$iterm getNet]
       lappend changed_nets [$iterm getNet]
     }
     dict set moves $bit $loads
@@ -308,6 +326,7 @@ foreach {register scaler} $eco_registers {
 
 # spares used against those available
 puts $site_report ""
+puts $site_report "left out, two input contacts closer than the met1 spacing: [llength $unspaced] [join $unspaced { }]"
 puts $site_report [format "%-28s %6s %6s" master used total]
 set used [dict create]
 foreach inst $assigned {
@@ -318,17 +337,85 @@ dict for {master total} $spares_total {
 }
 close $site_report
 
-# Every changed net loses its wires, and the list goes to the routing of
-# the changed nets alone.
+# The pads of the spare outputs taken pass to their new nets, held below
+# with the other contacts, and the pad nets go.
+set merged_pads 0
+dict for {key pad_net} $pad_nets {
+  lassign $key inst_name pin
+  if {[[[$block findInst $inst_name] findITerm $pin] getNet] eq "NULL"} {
+    error "$key: a spare output taken but left open"
+  }
+  $pad_net setDoNotTouch 0
+  odb::dbNet_destroy $pad_net
+  incr merged_pads
+}
+
+# Each li1 pin of a changed net keeps the contacts that the base has on it,
+# and the route reaches the pin only through them. The wires of every
+# changed net go, and the list goes to the routing of the changed nets
+# alone.
+# Contacts of one net closer than the met1 spacing were joined in met1 by
+# the base route. They are held as one group, and the merge joins them
+# again with a met1 patch over the group.
+proc contact_groups {contacts} {
+  set count [llength $contacts]
+  for {set index 0} {$index < $count} {incr index} { set group($index) $index }
+  for {set first 0} {$first < $count} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      if {[eco_rect_gap [lindex $contacts $first 2 5] [lindex $contacts $second 2 5]] < $::eco_met1_spacing} {
+        set one $group($first)
+        set other $group($second)
+        for {set index 0} {$index < $count} {incr index} {
+          if {$group($index) == $other} { set group($index) $one }
+        }
+      }
+    }
+  }
+  set boxes [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $contacts $index 2 5] x1 y1 x2 y2
+    if {[dict exists $boxes $group($index)]} {
+      lassign [dict get $boxes $group($index)] bx1 by1 bx2 by2
+      set x1 [expr {min($x1, $bx1)}]
+      set y1 [expr {min($y1, $by1)}]
+      set x2 [expr {max($x2, $bx2)}]
+      set y2 [expr {max($y2, $by2)}]
+    }
+    dict set boxes $group($index) [list $x1 $y1 $x2 $y2]
+  }
+  return [lmap index [lsort -integer [array names group]] {dict get $boxes $group($index)}]
+}
+
 set changed_names [dict create]
+set held [open $build/eco.contacts w]
+set held_count 0
+set grouped 0
+set metal_pins 0
 foreach net $changed_nets {
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [dict exists $changed_names [$net getName]]} continue
   dict set changed_names [$net getName] 1
+  set contacts {}
+  foreach iterm [$net getITerms] {
+    set found [eco_pin_contacts $iterm]
+    if {![llength $found]} { incr metal_pins }
+    foreach contact $found {
+      lappend contacts [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $contact]
+    }
+  }
+  foreach entry $contacts box [contact_groups $contacts] {
+    lassign $entry inst_name pin contact
+    lassign $contact x y via kind li1 met1
+    if {$box ne $met1} { incr grouped }
+    puts $held [join [list [$net getName] $inst_name $pin $x $y $via $kind {*}$met1 {*}$box] "\t"]
+    incr held_count
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $held
+puts "ECO: $held_count base contacts held, $grouped of them in groups, $merged_pads pads merged, $metal_pins met1 pins"
 set out [open $build/eco.nets w]
 foreach name [lsort [dict keys $changed_names]] {
   puts $out $name

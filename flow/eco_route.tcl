@@ -44,6 +44,39 @@ foreach net [$block getNets] {
 }
 puts "held $held nets with $shapes shapes, routing [dict size $changed] nets"
 
+# Each li1 pin of a changed net comes off the net for this route, and a met1
+# terminal over each of its base contacts takes its place, so that the
+# router reaches the pin only there and draws no contact of its own. A
+# group of contacts closer than the met1 spacing gets one terminal over
+# the group.
+set met1 [[[ord::get_db] getTech] findLayer met1]
+set terminals 0
+set boxes [dict create]
+set in [open $build/eco.contacts]
+foreach line [split [string trim [read $in]] \n] {
+  lassign [split $line \t] name inst_name pin x y via kind - - - - x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $changed $name]} { error "held contact of $name: not a changed net" }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    set inst [$iterm getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $touch
+  }
+  if {[dict exists $boxes [list $name $x1 $y1 $x2 $y2]]} continue
+  dict set boxes [list $name $x1 $y1 $x2 $y2] 1
+  set terminal [odb::dbBTerm_create $net "eco_contact_$terminals"]
+  $terminal setIoType INOUT
+  set pin_shape [odb::dbBPin_create $terminal]
+  odb::dbBox_create $pin_shape $met1 $x1 $y1 $x2 $y2
+  $pin_shape setPlacementStatus FIRM
+  incr terminals
+}
+close $in
+puts "$terminals contacts held as terminals"
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Put the routes of the changed nets into the edited DEF, and count what
-changed against the base layout."""
+"""Put the routes of the changed nets into the edited DEF, with the base
+contacts that they keep, and count what changed against the base layout."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_contacts  # noqa: E402
 
 
 def sections(path):
@@ -61,6 +65,7 @@ def main():
     parser.add_argument("nets", help="changed nets, one a line")
     parser.add_argument("base", help="DEF of the base layout")
     parser.add_argument("out")
+    parser.add_argument("--held", required=True, help="contacts that the changed nets keep from the base")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -72,7 +77,33 @@ def main():
     edited_nets = net_entries(edited, "NETS")
     routed_nets = net_entries(routed, "NETS")
 
-    # the routes of the changed nets replace their unrouted entries
+    # held contacts by net, a pad with its met1 patch
+    held = {}
+    groups = set()
+    with open(args.held) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 15:
+                sys.exit(f"{args.held}: line {number} not read")
+            name, x, y, via, kind = fields[0], fields[3], fields[4], fields[5], fields[6]
+            if kind not in ("wire", "pad"):
+                sys.exit(f"{args.held}: line {number}: kind {kind}")
+            lines = held.setdefault(name, [])
+            lines.append(f"      NEW li1 ( {x} {y} ) {via}\n")
+            own = tuple(int(value) for value in fields[7:11])
+            group = tuple(int(value) for value in fields[11:15])
+            patches = []
+            if kind == "pad":
+                patches.append(own)
+            if group != own and (name, group) not in groups:
+                groups.add((name, group))
+                patches.append(group)
+            for x1, y1, x2, y2 in patches:
+                lines.append(f"      NEW met1 ( {x} {y} ) RECT ( {x1 - int(x)} {y1 - int(y)} {x2 - int(x)} {y2 - int(y)} )\n")
+
+    # The connections of each changed net come from the edited layout, since
+    # the route saw terminals in place of its li1 pins, and the wires from
+    # the route, with the held contacts.
     replace = {}
     for name in changed:
         def_name = name.replace("[", "\\[").replace("]", "\\]")
@@ -81,9 +112,22 @@ def main():
             sys.exit(f"changed net {name} is missing from a DEF")
         start, end = routed_nets[key]
         text = "".join(routed[start:end])
-        if "ROUTED" not in text and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", text.split("+")[0])) > 1:
+        found = re.search(r"\+\s*ROUTED\b", text)
+        if not found:
             sys.exit(f"changed net {name} has no route")
-        replace[edited_nets[key][0]] = (edited_nets[key][1], routed[start:end])
+        wires = text[found.start():].rstrip()
+        if not wires.endswith(";"):
+            sys.exit(f"changed net {name}: route entry not read")
+        wires = wires[:-1].rstrip() + "\n"
+        edited_start, edited_end = edited_nets[key]
+        connections = "".join(edited[edited_start:edited_end]).rstrip()
+        if not connections.endswith(";") or re.search(r"\+\s*ROUTED\b", connections):
+            sys.exit(f"changed net {name}: edited entry not read")
+        entry = connections[:-1].rstrip() + "\n      " + wires.lstrip()
+        entry += "".join(held.pop(name, [])) + "      ;\n"
+        replace[edited_start] = (edited_end, [entry])
+    if held:
+        sys.exit(f"held contacts of nets that are not changed: {', '.join(sorted(held)[:5])}")
     for name, (start, end) in routed_nets.items():
         plain = name.replace("\\", "")
         if plain not in changed and name not in changed and re.search(r"\b(ROUTED|FIXED|COVER)\b", "".join(routed[start:end])):
@@ -129,6 +173,11 @@ def main():
         sys.stdout.write(report.read())
     if added or removed or moved or resized or unlisted:
         sys.exit("the ECO changed cells or nets beyond its own")
+
+    # every contact of the base in its place, and none new
+    status = eco_contacts.main([args.base, args.out, "--report", args.report + ".contacts"])
+    if status != 0:
+        sys.exit("the ECO's contacts differ from the base's" if status == 1 else "contacts not compared")
 
 
 if __name__ == "__main__":
