@@ -653,7 +653,7 @@ eco-equivalence-fault: $(ECO_BUILD)/route.odb
 	test $$failed -eq 0 && echo "FAULT FOUND: $(ECO_FAULT_NET)"
 
 # GDS layers that differ between the two revisions' hand-off GDS, the
-# masks of the respin. The list fails when a layer below mcon differs.
+# masks of the respin. The list fails when a layer below met1 differs, mcon included.
 MASK_LAYERS := $(ECO_BUILD)/handoff/mask_layers.txt
 mask_layers = $(PYTHON) flow/mask_layers.py $(1) $(2) --top $(TOP) --layers $(KIT_LAYERS) --threads $(THREADS) -o $(3)
 
@@ -663,20 +663,26 @@ $(MASK_LAYERS): $(HANDOFF)/$(TOP).gds $(ECO_BUILD)/handoff/$(TOP).gds flow/mask_
 
 eco-mask-layers: $(MASK_LAYERS)
 
-# The ECO revision's GDS against a copy of it with one cell moved by a
-# site must fail the list, with poly among the layers below mcon.
+# The ECO revision's GDS against two copies of it must fail the list: one
+# with a cell moved by a site (poly differs) and one with an mcon contact
+# moved by a met1 pitch (mcon differs).
 MASK_DEMO := build/mask-demo
+mask_demo = $(call mask_layers,$(ECO_BUILD)/handoff/$(TOP).gds,$(MASK_DEMO)/$(1).gds,$(MASK_DEMO)/$(1).txt) > /dev/null; \
+  status=$$?; grep -E '^(FAIL|ERROR|verdict)' $(MASK_DEMO)/$(1).txt; echo "exit $$status"; \
+  test $$status -eq 1 && grep -q '^FAIL  $(2) differs$$' $(MASK_DEMO)/$(1).txt
 
 eco-mask-layers-demo:
 	@test -s $(ECO_BUILD)/handoff/$(TOP).gds || { echo "$(ECO_BUILD)/handoff/$(TOP).gds is missing: run make eco first"; exit 1; }
 	rm -rf $(MASK_DEMO)
 	mkdir -p $(MASK_DEMO)
-	$(PYTHON) tests/eco/move_cell.py $(ECO_BUILD)/handoff/$(TOP).gds $(MASK_DEMO)/moved.gds --top $(TOP)
-	@$(call mask_layers,$(ECO_BUILD)/handoff/$(TOP).gds,$(MASK_DEMO)/moved.gds,$(MASK_DEMO)/mask_layers.txt) > /dev/null; \
-	  status=$$?; grep -E '^(FAIL|ERROR|verdict)' $(MASK_DEMO)/mask_layers.txt; echo "exit $$status"; \
-	  test $$status -eq 1 && grep -q '^FAIL  poly.drawing 66/20 differs$$' $(MASK_DEMO)/mask_layers.txt && \
-	  echo "MOVE FOUND: the list fails on a moved cell"
-	rm -f $(MASK_DEMO)/moved.gds
+
+	$(PYTHON) tests/eco/move_cell.py $(ECO_BUILD)/handoff/$(TOP).gds $(MASK_DEMO)/moved_cell.gds --top $(TOP)
+	@$(call mask_demo,moved_cell,poly.drawing 66/20) && echo "MOVE FOUND: the list fails on a moved cell"
+	rm -f $(MASK_DEMO)/moved_cell.gds
+
+	$(PYTHON) tests/eco/move_contact.py $(ECO_BUILD)/handoff/$(TOP).gds $(MASK_DEMO)/moved_contact.gds --top $(TOP)
+	@$(call mask_demo,moved_contact,mcon.drawing 67/44) && echo "MOVE FOUND: the list fails on a moved contact"
+	rm -f $(MASK_DEMO)/moved_contact.gds
 
 # The ECO stage's contact comparison must fail on a copy of the ECO
 # layout with one contact moved by a met1 pitch and on one with a contact

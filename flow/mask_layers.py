@@ -8,8 +8,9 @@ Everything outside those areas is the same in both files, so the result is
 that of a full XOR of the flattened top cell. Merged polygons are compared,
 and text orientation, size and font are not.
 
-Exit status is 0 when no layer below mcon differs, 1 when one does and 2 when
-the comparison could not be made.
+Exit status is 0 when no layer below met1 differs, 1 when one does and 2 when
+the comparison could not be made. The contact layer mcon counts as below met1
+because the base wafers are held after mcon.
 """
 
 import argparse
@@ -22,8 +23,8 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-# layers from mcon up
-UPPER_LAYERS = {"mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"}
+# layers from met1 up
+UPPER_LAYERS = {"met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"}
 TILE_UM = 200.0
 # a layer with more boxes than this is compared whole
 WINDOW_LIMIT = 50000
@@ -236,7 +237,7 @@ def report(args, rows, unmatched, whole):
              "",
              f"{'layer':<22} {'gds':<8} {'level':<11} result"]
     for name, (layer, datatype), area, differs, texts in rows:
-        level = "mcon and up" if is_upper(name) else "below mcon"
+        level = "met1 and up" if is_upper(name) else "below met1"
         result = "same"
         if differs:
             details = []
@@ -253,10 +254,10 @@ def report(args, rows, unmatched, whole):
     for name, (layer, datatype), *_ in lower:
         lines.append(f"FAIL  {name} {layer}/{datatype} differs")
     if lower:
-        lines.append(f"verdict: FAIL, layers below mcon differ ({len(lower)} of {len(rows)} compared), "
+        lines.append(f"verdict: FAIL, layers below met1 differ ({len(lower)} of {len(rows)} compared), "
                      "the revision is not metal-only")
     elif changed:
-        lines.append(f"verdict: PASS, {len(changed)} of {len(rows)} compared layers differ, all at or above mcon")
+        lines.append(f"verdict: PASS, {len(changed)} of {len(rows)} compared layers differ, all at or above met1")
     else:
         lines.append("verdict: PASS, nothing differs")
     return "\n".join(lines) + "\n", 1 if lower else 0
