@@ -126,12 +126,6 @@ foreach entry $ports {
 }
 puts $report "flops $count, chains $scan_chains, moved off a chain end $forbidden"
 close $report
-
-# the registers that the placement gathers, as one run
-set report [open $build/reports/scan_gathered.rpt w]
-spare_chain_gather $report
-close $report
-spare_chain_report $build/reports/scan_chains.rpt
 global_connect
 
 report_stage $stage 1

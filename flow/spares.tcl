@@ -221,6 +221,8 @@ proc spare_cluster {report} {
   foreach inst $registers {
     spare_place $inst $x $y PLACED
   }
+  spare_chain_gather $registers $x $y $report
+  spare_chain_report $::build/reports/scan_chains.rpt
 
   set masters {}
   dict for {master count} [spare_cluster_counts] {
@@ -310,21 +312,45 @@ proc spare_cluster_counts {} {
   return $counts
 }
 
-# Scan order of the registers that the placement gathers. Chains ordered by
-# place would leave each gathered register driving the scan input of a
-# neighbour where the register was before the gathering. Each of them leaves
-# its chain (its neighbours are joined), and all go in as one run ahead of
-# the scan flop nearest to their median, so that each drives the next one
-# beside it. Chain lengths change, and the chain report is written again
-# from the netlist.
+# Scan order after the gathering. The stitcher ordered the chains by the
+# places before it, so each gathered register would drive the scan input of
+# a neighbour left where the register stood. Each gathered register leaves
+# its chain (its neighbours are joined), and all of them go back as one run
+# ahead of the scan flop nearest to the gathering point, so that each drives
+# the next one beside it. No cell moves. Chain lengths change, and the chain
+# report is written again from the netlist.
+# The timing-driven placement repairs as it goes, so a chain link can pass
+# through repeaters: cells with one input and one output, buffers and
+# inverters of every kind.
+proc spare_buffer_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential]} { return NULL }
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { if {$output ne "NULL"} { return NULL }; set output $iterm }
+      default { return NULL }
+    }
+  }
+  if {$inputs != 1 || $output eq "NULL"} { return NULL }
+  return [$output getNet]
+}
+
+# scan inputs and chain ends that a net drives, through repeaters
 proc spare_chain_next {net} {
   set next {}
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {($pin eq "SCD" && [$inst findITerm SCD] ne "NULL") ||
-        ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+    if {$pin eq "SCD" || ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
       lappend next $iterm
+    } elseif {[set output [spare_buffer_output $inst]] ne "NULL"} {
+      lappend next {*}[spare_chain_next $output]
     }
   }
   return $next
@@ -336,52 +362,32 @@ proc spare_flop_q {inst} {
   return $net
 }
 
-proc spare_chain_gather {report} {
+proc spare_chain_gather {registers x y report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set registers {}
-  foreach inst [$block getInsts] {
-    foreach pattern $::spare_cluster_registers {
-      if {[string match $pattern [$inst getName]]} { lappend registers $inst }
-    }
-  }
-  if {[llength $registers] == 0} { error "no register matches $::spare_cluster_registers" }
-  set registers [lsort -command spare_by_name $registers]
-  set xs {}
-  set ys {}
-  foreach inst $registers {
-    set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
   set gathered [dict create]
   foreach inst $registers {
     if {[$inst findITerm SCD] eq "NULL"} { error "[$inst getName] is not a scan flop" }
     dict set gathered [$inst getName] 1
   }
+
   # out of the chains
   foreach inst $registers {
     set previous [[$inst findITerm SCD] getNet]
     set next [spare_chain_next [spare_flop_q $inst]]
     if {[llength $next] != 1} { error "[$inst getName] drives [llength $next] scan inputs" }
-    [lindex $next 0] disconnect
-    [lindex $next 0] connect $previous
+    set next [lindex $next 0]
+    $next disconnect
+    $next connect $previous
     [$inst findITerm SCD] disconnect
   }
+
   # the nearest other scan flop driven by a flop
   set best ""
   set best_distance inf
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [dict exists $gathered [$inst getName]]} continue
-    set net [[$inst findITerm SCD] getNet]
-    if {$net eq "NULL"} continue
-    set driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set driven 1 }
-    }
-    if {!$driven} continue
+    if {[string match "${::spare_prefix}_*" [$inst getName]]} continue
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$distance < $best_distance} {
@@ -390,7 +396,8 @@ proc spare_chain_gather {report} {
     }
   }
   if {$best eq ""} { error "no scan flop to put the gathered registers ahead of" }
-  # in as one run ahead of it
+
+  # back as one run ahead of it
   set previous [[$best findITerm SCD] getNet]
   [$best findITerm SCD] disconnect
   foreach inst $registers {
@@ -398,7 +405,7 @@ proc spare_chain_gather {report} {
     set previous [spare_flop_q $inst]
   }
   [$best findITerm SCD] connect $previous
-  puts $report [format "%d registers of the ECO site as one run ahead of %s, %.1f um from their median" \
+  puts $report [format "scan: %d gathered registers as one run ahead of %s, %.1f um from the gathering point" \
     [llength $registers] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
