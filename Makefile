@@ -455,8 +455,9 @@ signoff-run: views
 	@tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff: all views
-	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check handoff-check \
-	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check eco-mask-layers)
+	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check handoff-check pad-check-demo \
+	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check eco-mask-layers \
+	  eco-contacts-demo)
 
 # Sign-off's power check alone, on the routed layout, and its breakdown by
 # unit and register group. POWER_BEFORE names an earlier run's output folder
@@ -551,7 +552,8 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/stamps/eco
 	  $(ECO_BASE)/route.def $(ECO_BUILD)/eco_spliced.def --held $(ECO_BUILD)/eco.contacts \
 	  --report $(ECO_BUILD)/reports/eco.changes.rpt,eco_splice)
 	@$(call logged,$(call layout_run,flow/eco_finish.tcl),eco)
-	@cat $(ECO_BUILD)/reports/eco.changes.rpt $(ECO_BUILD)/reports/eco.changes.rpt.contacts
+	@cat $(ECO_BUILD)/reports/eco.changes.rpt
+	@python3 flow/eco_contacts.py $(ECO_BASE)/route.def $(ECO_BUILD)/route.def --report $(ECO_BUILD)/reports/eco.contacts.rpt
 
 eco-route: $(ECO_BUILD)/route.odb
 

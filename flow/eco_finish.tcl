@@ -7,6 +7,26 @@ set stage eco
 
 set block [ord::get_db_block]
 check_placement
+
+# Antenna repair on the changed nets alone, by bridges to a higher layer,
+# since no diode can be added. Every other net is held meanwhile.
+set changed_names [dict create]
+set in [open $build/eco.nets]
+foreach name [split [string trim [read $in]] \n] {
+  dict set changed_names $name 1
+}
+close $in
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $changed_names [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+repair_antennas $antenna_diode -jumper_only
+foreach net $held {
+  $net setDoNotTouch 0
+}
 check_antennas -report_file $build/reports/$stage.antenna.rpt
 
 report_stage $stage 1 routed
@@ -26,6 +46,9 @@ close $in
 write_db $build/route.odb
 write_def $build/route.def
 write_verilog $build/route.v
+if {[file size $build/reports/$stage.antenna.rpt] > 0} {
+  error "antenna violations left, see $build/reports/$stage.antenna.rpt"
+}
 if {$untimed_gates} {
   error "$untimed_gates clock gates without a timed enable, see $build/reports/$stage.corners.rpt"
 }

@@ -90,3 +90,6 @@ foreach special $held_wires {
   odb::dbSWire_destroy $special
 }
 write_def $build/eco_route.def
+if {[file exists $build/reports/$stage.drc.rpt] && [file size $build/reports/$stage.drc.rpt] > 0} {
+  error "the router left violations, see $build/reports/$stage.drc.rpt"
+}
