@@ -11,12 +11,12 @@ def = "$build/final/tdec.def"
 gds = "$build/final/tdec.gds"
 
 # The revision is made from the base revision's spare cells, in metal
-# only: the base wafers are held after li1, before the contacts to met1.
+# only: the base wafers are held after the contacts (mcon), before met1.
 [frozen]
 start = "$base/route.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
-layers = ["li1", "met5", "via4"]
-reason = "the ECO revision is made on base wafers held after li1, with the base revision's cells, clock tree, macros, pins and met5 grid"
+layers = ["li1", "mcon", "met5", "via4"]
+reason = "the ECO revision is made on base wafers held after mcon, with the base revision's cells, contacts, clock tree, macros, pins and met5 grid"
 
 [[goal]]
 figure = "cells_added"
