@@ -339,3 +339,74 @@ spares. The plan was changed for each finding.
        GDS layers (``make eco-mask-layers``).
 
 The reviewer reported these three findings and no others.
+
+Release 1.3: base wafers held after the contacts
+------------------------------------------------
+
+The plan for release 1.3 (every pin that a metal-only change can connect
+carries its contact in the base revision, and the base wafers are held
+after mcon) was reviewed by a reviewer who had no part in the plan and read
+the requirements, the plan with its section on release 1.3, the earlier
+findings, the sign-off command's notes on the frozen check and the layout,
+and the kit's LEF files. The plan was changed for each finding. The review
+found no failing case in the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ECO revision keeps each base contact as wiring of the changed
+       net, but the router still reaches a pin at an access point of its
+       own choice. A rewired ``xor2_1`` input whose tie route used the
+       access point at x 1.65 um is reached from the west at x 0.55 um,
+       with a new contact there, as some rewired inputs were in release
+       1.2. The frozen items li1 and mcon fail, and the ECO cannot be built
+       on wafers held after mcon. A pad drawn as a rectangle in the wiring
+       of a regular net is also skipped by the detailed router, so other
+       nets can be routed over it.
+     - high
+     - Before the ECO route, each li1 pin of a changed net is given one
+       access point, at its base contact, and the base's via is held. Pads
+       are fixed special wiring. The ECO stage fails on any difference in
+       the count or place of contacts, before sign-off is run.
+     - The ECO stage's contact comparison, and the frozen items li1 and
+       mcon of the ECO revision's sign-off.
+   * - C2
+     - The inputs A, B and CIN of ``fa_1`` carry met1 of their own, over
+       li1 with the cell's own contacts, so their tie routes reach them in
+       met1 without a contact. If every pin of a changed net without a base
+       contact failed the ECO stage, no change could use the full adder of
+       a grid group. The release 1.2 scaler uses none.
+     - medium
+     - A pin with met1 of its own needs no contact and is reached in met1.
+       Only an li1 pin without a base contact fails the stage.
+     - The ECO stage's pin check, which ``make eco-contacts-demo`` shows
+       passing a met1 pin and failing an li1 pin without a contact.
+   * - C3
+     - A pad drawn before a later legalization stays where it was when its
+       cell moves by a site, and its li1 square can then land on another
+       pin of the cell. An ``inv_1`` moved by 0.46 um puts the Y pad on A,
+       which shorts the pad's net to the tie net. The spare cells are fixed
+       when they are placed, so this arises only if that changes.
+     - low
+     - The spare cells are fixed at placement, the pads are drawn after the
+       last legalization, and the li1 square of each pad is checked to lie
+       inside its own pin.
+     - The pad check in the global route and route stages (``make
+       pad-check-demo``), and the base revision's LVS.
+   * - C4
+     - A 0.29 um square pad on an outermost met1 track of a row (0.51 or
+       2.21 um above the row edge) comes within 0.125 um of the power rail,
+       below the met1 spacing of 0.14 um.
+     - low
+     - On those tracks the pad is lengthened along the track to 0.37 x
+       0.23 um, and the inner tracks are preferred.
+     - The base revision's DRC with the pads in place.
+
+The reviewer reported these four findings and no others.

@@ -4,8 +4,8 @@ Integration notes
 ``tdec`` is delivered as a hard macro in two revisions, the base revision and
 the ECO revision ``tdec_eco``. Both have the same outline, pins, clock tree,
 macros and cells, so one chip floorplan and one chip clock tree serve
-either, and from release 1.2 the ECO revision differs only in the masks from
-mcon up (`Revisions`_). The
+either, and from release 1.3 the ECO revision differs only in the masks from
+met1 up (`Revisions`_). The
 behaviour at the ports is given in :doc:`interface`, and the figures below
 name the run that made them (records in ``runs/``).
 
@@ -285,9 +285,12 @@ Revisions
 The ECO revision scales the inner decoder's extrinsic values by 3/4
 (specification, ECO revision). From release 1.2 on it is a metal-only
 change of the base revision, made from the base revision's spare cells
-(specification, Spare cells), so the two differ only inside the block and
-only in the masks from mcon up. Base wafers that are to take the ECO
-revision must be held after li1, before the mcon contacts.
+(specification, Spare cells), so the two differ only inside the block. From
+release 1.3 the base revision carries a contact on every spare pin that the
+change can connect, and the ECO revision keeps every contact of the base,
+so the two differ only in the masks from met1 up. Base wafers that are to
+take the ECO revision must be held after the mcon contacts, before met1.
+Release 1.2 needed new contacts and held the wafers after li1.
 
 =========================================  ===========================  ===========================
 Item                                       ECO against base             Run
@@ -297,12 +300,14 @@ macros, clock tree, cells and their
 places, fill, met5 and via4
 cells added, removed, moved, resized       0, 0, 0, 0                   ECO stage of the release
                                                                         run, ECO sign-off
-nets with new wiring                       131 of 77,143, no other      ECO stage and ECO sign-off
-                                           wire touched                 of the release run
-GDS layers that differ (masks of the       mcon, met1, via, met2,       ``make eco-mask-layers`` in
-respin)                                    via2, met3, via3, met4       the release run
-extrinsic register to page write           +1.998 ns in the ECO         ECO stage of the release run
-register, setup slack at ss                stage's report (+8.680 ns
+contacts (li1 to met1)                     all 293,961 of the base in   ECO stage and ECO sign-off
+                                           place, none new              (frozen li1 and mcon)
+nets with new wiring                       127 of 81,961, no other      ECO stage and ECO sign-off
+                                           wire touched
+GDS layers that differ (masks of the       met1, via, met2, via2,       ``make eco-mask-layers``
+respin)                                    met3, via3, met4
+extrinsic register to page write           +2.844 ns in the ECO         ECO stage
+register, setup slack at ss                stage's report (+9.078 ns
                                            in the base)
 other slack of the block, latency,         unchanged                    ECO sign-off, route and ECO
 schedule, scan chains                                                   stage reports
@@ -313,11 +318,8 @@ decoded data                               fewer bit errors where five  specific
 
 The list of changed GDS layers lies beside the ECO revision's hand-off set
 as ``mask_layers.txt``, with the XOR area of each changed layer. It is
-written by ``make eco-mask-layers``, which fails when a layer below mcon
-differs, and it is not part of the set's ``SHA256SUMS``. The sign-off
-command's frozen check counts each new mcon contact as an li1 change, so
-its li1 item stands open for a fault of the command (see the release
-notes), and this list shows li1 and every lower layer unchanged.
+written by ``make eco-mask-layers``, which fails when a layer below met1
+differs, mcon included, and it is not part of the set's ``SHA256SUMS``.
 
 The changed paths run between registers, so the port arcs of the two
 revisions' timing models differ only by the coupling of the new wires. The

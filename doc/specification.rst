@@ -599,8 +599,10 @@ Test structures
 
 All flops become scan flops and are stitched after placement into 16 chains
 by location, balanced within one flop. The 81 spare flops of the base
-revision (see `Spare cells`_) are stitched with them. The scan ports stand in the RTL, with
-``scan_out`` tied low until stitching. No chain ends on the reset
+revision (see `Spare cells`_) are stitched with them. The place stage then
+moves the 16 extrinsic registers of the ECO site into one run (see `Spare
+cells`_), which leaves 1,035 to 1,065 flops a chain. The scan ports stand
+in the RTL, with ``scan_out`` tied low until stitching. No chain ends on the reset
 synchronizer's first stage. The shift mode is timed at 25 MHz.
 
 Pipeline offsets
@@ -967,10 +969,11 @@ it drives ``wr_ext2`` and ``wr_ext1``. For an 8-bit input, 3e/4 lies between
 -96 and +95, so the saturation never acts and synthesis removes it.
 
 From release 1.2 on, the revision is a metal-only change of the base
-revision (see `Spare cells`_). Base wafers are held after li1, before the
-mcon contacts. The revision uses the same cells in the same places, and
-only mcon, met1 to met4 and the vias between them are new masks. No cell
-is added, moved or resized, and no register is added.
+revision (see `Spare cells`_). Base wafers are held after the mcon contacts,
+before met1. The revision uses the same cells in the same places and the
+same contacts, and only met1 to met4 and via to via3 are new masks, seven in
+all. Release 1.2 held the wafers after li1 and also needed a new mcon mask,
+eight in all. No cell is added, moved or resized, and no register is added.
 
 Spare cells
 -----------
@@ -978,9 +981,10 @@ Spare cells
 The base revision carries spare cells for the ECO revision and for later
 changes. All of them are placed and tied in the base layout, and none is
 in the RTL. Every input of a spare gate is held low by a tie cell
-(``sky130_fd_sc_hd__conb_1``) of its own group, and the outputs are left
-open. The spare gates and tie cells are dont_touch. The spare flops are not,
-because a dont_touch flop stops the clock tree builder.
+(``sky130_fd_sc_hd__conb_1``) of its own group, and every open output
+carries a contact with a met1 pad (see `Contacts on spare outputs`_). The
+spare gates and tie cells are dont_touch. The spare flops are not, because
+a dont_touch flop stops the clock tree builder.
 
 =================  =====  ==========================================================
 Group              Count  Cells of each group
@@ -1041,16 +1045,105 @@ the release layout, counted along x and y). The
 counts follow the scaler's netlist, which make builds before the place
 stage.
 
+The scan chains are stitched before the place stage gathers the extrinsic
+registers, so each register would keep the chain neighbour that it had
+before the gathering, up to several hundred micrometres away. In release
+1.2 ``ext1[2]`` drove the scaler and such a neighbour with a slew of 1.34 ns
+(record Spare cells and a metal-only ECO). After the gathering, the place
+stage therefore takes the 16 registers out of their chains, joins their
+chain neighbours, and puts them back as one run ahead of the scan flop
+nearest to the gathering point, so that each drives the scan input of the
+next one beside it. The timing-driven placement has put repeaters on some
+chain links by then, and the links are followed through them. No cell
+moves, so every spare cell keeps its place of release 1.2. The chain
+lengths change (see `Test structures`_), and the chain report is written
+from the netlist after the move.
+
 The spares add 1,473 cells of 10,791 um\ :sup:`2`, 1.9% of the placed
 cells and 1.2% of the cell area. The scan cell area from synthesis fills
 45.5% of the area that macros and halos leave, where it filled 44.9%
 without the spares.
 
+Contacts on spare outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base wafers are held after mcon, so every li1 pin that a metal-only
+change can connect must have its mcon contact in the base revision. The
+inputs of the spare gates have theirs on the tie routes, and the spare
+flops theirs on the scan chains. The inputs A, B and CIN of ``fa_1`` have
+met1 of their own, so they can be reached in met1 without a contact. Every open li1 output of a spare cell gets a
+contact and a met1 pad. These are the outputs of the spare gates and the
+unused HI output of each spare tie cell. The contact is the via
+``L1M1_PR``, the one that the router draws itself. Contact and pad are
+fixed special wiring of a net that has only that pin, named
+``spare_pad_<instance>_<pin>``. The router loads special wiring as fixed
+shapes and routes around it. The pad nets are dont_touch, like the spare
+gates and tie cells.
+
+The pad must cover the met1 minimum area of 0.083 um\ :sup:`2` and keep the
+met1 spacing of 0.14 um to the met1 rails of the power grid. It is a
+0.29 um square (0.084 um\ :sup:`2`) on the inner met1 tracks of a row,
+whose centres lie at least 0.525 um from the row edge (half the rail width,
+0.24 um, the spacing and half the square, 0.145 um). On the two outermost tracks, 0.51 and 2.21 um above the row edge, a
+square would come within 0.125 um of the rail. There the pad is lengthened
+along the track to 0.37 x 0.23 um (0.085 um\ :sup:`2`), which keeps 0.155 um
+from the rail. The placement prefers the inner tracks, and in the release
+1.3 base layout every pad is a square on an inner track.
+
+The contact is placed on the inner tracks if a place there fits, and
+otherwise on the outermost ones. On those tracks its centre is the first
+of these points at which the contact's 0.17 um li1 square lies inside the
+pin:
+
+#. the router's own access point of the pin,
+#. the crossing of a met1 track and a met2 track nearest to that access
+   point,
+#. the point on a met1 track nearest to that access point.
+
+The router's access point can let the li1 square overhang the pin, which
+the pad check does not allow.
+
+The pads are drawn in the global route stage, after the last legalization
+(the detailed placement that follows the antenna repair) and before global
+routing. The spare cells have been fixed since they were placed, so the
+pads stay on their pins. The same stage checks the pads, and the route
+stage checks them again after its repairs on the routes. Every pad net
+must have one pin and one contact, and the contact's li1 square must lie
+inside the union of that pin's li1 shapes. A failure, or a layout without
+any pad net, stops the stage. ``make pad-check-demo`` moves one ``inv_1``
+Y pad 0.46 um west, onto the A pin, and the check must fail on it.
+
+The base layout has 1,295 pads (record Contacts on spare outputs):
+
+===========  ======  =====
+Cell         Pin     Pads
+===========  ======  =====
+``inv_1``    Y       183
+``o21ai_1``  Y       111
+``nand2_1``  Y       105
+``a21oi_1``  Y       96
+``nor2_1``   Y       96
+``conb_1``   HI      95
+``buf_4``    X       93
+``xnor2_1``  Y       93
+``buf_2``    X       84
+``xor2_1``   X       84
+``fa_1``     COUT    81
+``fa_1``     SUM     81
+``mux2_1``   X       81
+``buf_8``    X       12
+total                1,295
+===========  ======  =====
+
+The pads add no cell and no timing arc. Each adds about 0.1 fF to an open
+output.
+
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
 The ECO stage works on the routed base database in three sessions and a
-merge of their results:
+merge of their results. Every contact of the base layout stays where it is,
+because the base wafers already carry them:
 
 #. The edit session takes the scaler's netlist, which sized the cluster,
    and assigns each of its cells to a free spare of the same type. The cells
@@ -1061,22 +1154,65 @@ merge of their results:
    spare buffer (``buf_8`` or ``buf_4``, the nearest free one), which
    drives the page-write loads. As in release 1.1.1, the next chain member's
    scan input stays on the extrinsic register, and every functional load
-   moves to the scaler's output. The wires of every changed net are removed.
+   moves to the scaler's output.
+
+   Before any net changes, the session records the base contact of each
+   li1 pin of each changed net, from the net's wiring in the base layout or
+   from the pin's pad. The pad net of a used spare output is merged into
+   the new net, which takes over its special wiring, and the pad net is
+   removed. The contact at a rewired input passes from the tie net to the
+   new net. Every changed net, the tie nets that lose pins included, loses
+   its wiring except the contacts at its pins, and is routed again. The tie
+   routes run from pin to pin through the contacts, so cutting back the
+   branch of a removed pin would mostly cut the net as well. An li1 pin of a
+   changed net without a base contact fails the stage. A pin with met1 of
+   its own (the inputs of ``fa_1``) needs no contact and is reached in met1.
+
+   The base ties all inputs of a spare to one net, so the router may set
+   the contacts of two inputs closer than the 0.14 um met1 spacing that two
+   nets need. Such a spare is left out of the assignment (one ``o21ai_1`` of
+   a grid group in the base layout). Contacts of one changed net that
+   lie closer than the spacing are held as one group.
 #. The route session reads the edited layout and turns every other net
    into a special net, its wires into special wires of the same shapes,
    so that the router keeps them and routes only the changed nets around
-   them, on met1 to met4.
-#. A script puts the routes of the changed nets into the edited layout and
-   counts cells added, removed, moved and resized against the base layout.
-   It fails if any of these is not zero, or if a net outside the changed
-   ones differs.
-#. The last session reads the merged layout, checks placement and antennas,
-   and reports timing, slew and capacitance.
+   them. Each li1 pin of a changed net is given one access point, at its
+   base contact with the base's via. For the route the pin is taken off its
+   net, and a met1 terminal on the contact's met1 shape stands in its
+   place, one terminal for each group of contacts. The router thus reaches
+   the pin only through the base contact and draws no contact of its own.
+   The routes use met1 to met4.
+#. A script puts the routes of the changed nets, with the held contacts,
+   the pads and a met1 patch over each group of contacts, into the edited
+   layout and counts cells added, removed, moved and
+   resized against the base layout. It fails if any of these is not zero,
+   or if a net outside the changed ones differs. It then compares every
+   contact of the base layout, in regular and special wiring, with those of
+   the ECO layout by place and via, and fails on any difference in their
+   count or place. Each of these failures stops the stage before sign-off is
+   run.
+#. The last session reads the merged layout and checks placement. Antenna
+   violations on the changed nets are repaired by bridges to a higher
+   layer, with every other net held, since no diode can be added, and any
+   violation left fails the stage. The session reports timing, slew and
+   capacitance, and the contacts of the final layout are compared with the
+   base's once more.
 
-The spare cells' positions and the base layout's other wires are thus kept
-exactly, and the sign-off configuration of the revision freezes the base
+``make eco-contacts-demo`` must see the pin check fail once, on an li1 pin
+without a base contact, and pass a met1 pin. It must also see the contact
+comparison fail once on contacts that differ in count and once on contacts
+that differ in place.
+
+The spare cells' positions, the base layout's other wires and its contacts
+are thus kept. The sign-off configuration of the revision freezes the base
 layers (the same cells in the same places, fill too), the clock tree, the
-pins, their order, the outline, the ports and the li1, met5 and via4 layers.
+pins, their order, the outline, the ports and the layers li1, mcon, met5
+and via4, with goals of 0 cells added and 0 cells moved.
+
+The hand-off's list of changed GDS layers (``make eco-mask-layers``) fails
+when any layer below met1 differs, mcon included. ``make
+eco-mask-layers-demo`` must see it fail on a copy with one cell moved and on
+a copy with one contact moved.
 
 RTL freeze
 ----------
