@@ -121,10 +121,12 @@ set clock_sram_rounds 3
 # below the kit's extractor that the views and sign-off take. The late
 # side is narrower still, because the latest branches, along the east
 # edge, come out 0.03 ns later against the mean in the kit's extractor
-# than in the router's.
+# than in the router's. The early side is narrow as well, because the
+# latest branch behind a window row's clock gate cannot be brought earlier,
+# so the spread is closed by delaying the earliest ones.
 set clock_routed_rounds 10
 set clock_routed_late_margin 0.08
-set clock_routed_early_margin 0.10
+set clock_routed_early_margin 0.06
 # global_routing or placement in the tree stage; the route stage sets routed
 set clock_balance_parasitics global_routing
 # a lifted branch's own buffer drives a single pin, so it starts at the
