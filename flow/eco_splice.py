@@ -77,7 +77,7 @@ def main():
     edited_nets = net_entries(edited, "NETS")
     routed_nets = net_entries(routed, "NETS")
 
-    # held contacts by net, a pad with its met1 patch
+    # held contacts by net
     held = {}
     groups = set()
     with open(args.held) as listing:
@@ -93,8 +93,6 @@ def main():
             own = tuple(int(value) for value in fields[7:11])
             group = tuple(int(value) for value in fields[11:15])
             patches = []
-            if kind == "pad":
-                patches.append(own)
             if group != own and (name, group) not in groups:
                 groups.add((name, group))
                 patches.append(group)

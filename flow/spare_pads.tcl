@@ -4,23 +4,21 @@
 # change may connect must have its contact in the base. Spare inputs have
 # theirs on the tie routes and spare flops on the scan chains; each open
 # output (spare gates, and the unused output of each spare tie) gets an mcon
-# contact with a met1 pad at the router's own access point of the pin. The
+# contact with a met1 pad at an access point of the pin. The
 # pad is fixed special wiring of a net that has only that pin, so the router
 # takes it as a fixed shape and routes around it.
 #
-# Pad: the contact (L1M1_PR, the router's own contact) and a met1 rectangle
-# of at least the met1 minimum area (0.083 um2). On the inner tracks of a row
-# it is the 0.29 um square; on the outermost tracks the square would come
-# within 0.125 um of the power rail (spacing 0.14 um), so there it is
-# lengthened along the track to 0.37 x 0.23 um (0.085 um2).
+# Pad: the contact whose met1 is the 0.29 um square (L1M1_PR_C), which
+# meets the met1 minimum area (0.083 um2) alone. Pad and contact are then
+# one via, which every DEF reader takes alike, where a separate met1 square
+# written as a special path was read twice as long by the router's checker.
+# On the outermost tracks of a row the square would come within 0.125 um of
+# the power rail (spacing 0.14 um), so only the inner tracks take a pad.
 
 set spare_pad_prefix spare_pad
-set spare_pad_via L1M1_PR
-# met1 half sizes in um: square, and lengthened along the track
-set spare_pad_square 0.145
-set spare_pad_long {0.185 0.115}
-# lowest pad centre above a row edge for the square: the rail's half width
-# (0.24), the met1 spacing (0.14) and the square's half size
+set spare_pad_via L1M1_PR_C
+# lowest pad centre above a row edge: the rail's half width (0.24), the
+# met1 spacing (0.14) and the square's half size (0.145)
 set spare_pad_rail_clear [expr {0.24 + 0.14 + 0.145}]
 # in database units: the contact's li1 half size, met1 tracks (offset from
 # the row edge, pitch) and met2 tracks (offset from the die origin, pitch)
@@ -90,13 +88,11 @@ proc spare_pad_inside {rect rects} {
   return 1
 }
 
-# The contact's place, on the inner met1 tracks of the row first, where the
-# square pad blocks no neighbouring pin's contact on its own track, then on
-# the outer ones: the router's access point if the contact's li1 square lies
-# inside the pin there, else the crossing of the met1 track and a met2 track
-# nearest to it where it does, else the nearest such point on the met1
-# track. The router's access point may let the square overhang the pin,
-# which the pad check does not allow.
+# The contact's place, on the inner met1 tracks of the row: the router's
+# access point if the contact's li1 square lies inside the pin there, else
+# the crossing of a met1 track and a met2 track nearest to it where it does,
+# else the nearest such point on a met1 track. The router's access point may
+# let the square overhang the pin, which the pad check does not allow.
 proc spare_pad_square_at {x y} {
   set half $::spare_pad_li1_half
   return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
@@ -112,13 +108,8 @@ proc spare_pad_point {iterm ap_x ap_y} {
   lassign $::spare_pad_track_y offset pitch
   lassign $::spare_pad_track_x x_offset x_pitch
   set inner {}
-  set outer {}
   for {set y [expr {$row_y + $offset + $pitch}]} {$y < $row_y + $height - $offset} {incr y $pitch} {
-    if {$y - $row_y < $clear || $y - $row_y > $height - $clear} {
-      lappend outer $y
-    } else {
-      lappend inner $y
-    }
+    if {$y - $row_y >= $clear && $y - $row_y <= $height - $clear} { lappend inner $y }
   }
   set x_min inf
   set x_max -inf
@@ -126,8 +117,7 @@ proc spare_pad_point {iterm ap_x ap_y} {
     set x_min [expr {min($x_min, [lindex $rect 0])}]
     set x_max [expr {max($x_max, [lindex $rect 2])}]
   }
-  set ap_inner [expr {$ap_y - $row_y >= $clear && $ap_y - $row_y <= $height - $clear}]
-  foreach tracks [list $inner $outer] {
+  foreach tracks [list $inner] {
     if {[lsearch -exact $tracks $ap_y] >= 0 && [spare_pad_inside [spare_pad_square_at $ap_x $ap_y] $rects]} {
       return [list $ap_x $ap_y access]
     }
@@ -159,7 +149,7 @@ proc spare_pad_point {iterm ap_x ap_y} {
       if {[llength $best]} { return $best }
     }
   }
-  error "[$inst getName] [[$iterm getMTerm] getName]: no place for a contact inside the pin"
+  error "[$inst getName] [[$iterm getMTerm] getName]: no place for a contact inside the pin on an inner track"
 }
 
 # open li1 outputs of the spare cells
@@ -181,10 +171,8 @@ proc spare_pad_pins {} {
 proc spare_pads_draw {report} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
   set via [$tech findVia $::spare_pad_via]
-  set met1 [$tech findLayer met1]
-  if {$via eq "NULL" || $met1 eq "NULL"} { error "no via $::spare_pad_via or no met1" }
+  if {$via eq "NULL"} { error "no via $::spare_pad_via" }
   set pins [spare_pad_pins]
   foreach iterm $pins {
     set inst [$iterm getInst]
@@ -198,12 +186,8 @@ proc spare_pads_draw {report} {
   }
   pin_access
 
-  set square [expr {round($::spare_pad_square * $dbu)}]
-  lassign [lmap value $::spare_pad_long {expr {round($value * $dbu)}}] long_x long_y
-  set clear [expr {round($::spare_pad_rail_clear * $dbu)}]
   set counts [dict create]
   set places [dict create]
-  set lengthened 0
   foreach iterm $pins {
     set inst [$iterm getInst]
     set net [$iterm getNet]
@@ -216,21 +200,12 @@ proc spare_pads_draw {report} {
     lassign [spare_pad_apply [$inst getTransform] {*}[$point getPoint]] ap_x ap_y
     lassign [spare_pad_point $iterm $ap_x $ap_y] x y kind
     dict incr places $kind
-    set row_y [expr {$y - [[$inst getBBox] yMin]}]
-    set height [[$inst getMaster] getHeight]
     set wire [odb::dbSWire_create $net FIXED]
     odb::dbSBox_create $wire $via $x $y NONE
-    if {$row_y < $clear || $row_y > $height - $clear} {
-      odb::dbSBox_create $wire $met1 [expr {$x - $long_x}] [expr {$y - $long_y}] [expr {$x + $long_x}] [expr {$y + $long_y}] NONE
-      incr lengthened
-    } else {
-      odb::dbSBox_create $wire $met1 [expr {$x - $square}] [expr {$y - $square}] [expr {$x + $square}] [expr {$y + $square}] NONE
-    }
     $net setDoNotTouch 1
     dict incr counts "[[$inst getMaster] getName] [[$iterm getMTerm] getName]"
   }
-  puts $report [format "pads %d (square %d, lengthened on an outer track %d)" \
-    [llength $pins] [expr {[llength $pins] - $lengthened}] $lengthened]
+  puts $report [format "pads %d, each an %s contact on an inner track" [llength $pins] $::spare_pad_via]
   puts $report [format "  at the router's access point %d, at another track crossing %d, on a track off the crossings %d" \
     [expr {[dict exists $places access] ? [dict get $places access] : 0}] \
     [expr {[dict exists $places crossing] ? [dict get $places crossing] : 0}] \
