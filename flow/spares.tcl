@@ -314,11 +314,12 @@ proc spare_cluster_counts {} {
 
 # Scan order after the gathering. The stitcher ordered the chains by the
 # places before it, so each gathered register would drive the scan input of
-# a neighbour left where the register stood. Each gathered register leaves
-# its chain (its neighbours are joined), and all of them go back as one run
-# ahead of the scan flop nearest to the gathering point, so that each drives
-# the next one beside it. No cell moves. Chain lengths change, and the chain
-# report is written again from the netlist.
+# a neighbour left where the register stood. The gathered registers of each
+# chain leave it (their neighbours are joined) and go back into the same
+# chain as one run, ahead of its scan flop nearest to the gathering point,
+# so that each drives the next one beside it and every chain keeps its
+# length. No cell moves. The chain report is written again from the
+# netlist.
 # The timing-driven placement repairs as it goes, so a chain link can pass
 # through repeaters: cells with one input and one output, buffers and
 # inverters of every kind.
@@ -362,6 +363,31 @@ proc spare_flop_q {inst} {
   return $net
 }
 
+# flops of each chain in order, from its scan input port
+proc spare_chain_orders {path} {
+  set block [ord::get_db_block]
+  set in [open $path]
+  set lines [split [string trimright [read $in]] \n]
+  close $in
+  set orders [dict create]
+  foreach line [lrange $lines 1 end-1] {
+    if {![regexp {^(\d+)\s+(\d+)\s+\d+\s+\S+ -> \S+$} $line -> rank index]} { error "$path: line not read: $line" }
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set order {}
+    while 1 {
+      set next [spare_chain_next $net]
+      if {[llength $next] != 1} { error "chain $index: [llength $next] scan inputs on [$net getName]" }
+      set inst [[lindex $next 0] getInst]
+      if {[string match scan_out_buffer_* [$inst getName]]} break
+      lappend order $inst
+      if {[llength $order] > 100000} { error "chain $index does not end" }
+      set net [spare_flop_q $inst]
+    }
+    dict set orders $index $order
+  }
+  return $orders
+}
+
 proc spare_chain_gather {registers x y report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -370,43 +396,48 @@ proc spare_chain_gather {registers x y report} {
     if {[$inst findITerm SCD] eq "NULL"} { error "[$inst getName] is not a scan flop" }
     dict set gathered [$inst getName] 1
   }
+  set orders [spare_chain_orders $::build/reports/scan_chains.rpt]
 
-  # out of the chains
-  foreach inst $registers {
-    set previous [[$inst findITerm SCD] getNet]
-    set next [spare_chain_next [spare_flop_q $inst]]
-    if {[llength $next] != 1} { error "[$inst getName] drives [llength $next] scan inputs" }
-    set next [lindex $next 0]
-    $next disconnect
-    $next connect $previous
-    [$inst findITerm SCD] disconnect
-  }
+  dict for {index order} $orders {
+    set runs [lmap inst $order { expr {[dict exists $gathered [$inst getName]] ? $inst : [continue]} }]
+    if {![llength $runs]} continue
 
-  # the nearest other scan flop driven by a flop
-  set best ""
-  set best_distance inf
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL" || [dict exists $gathered [$inst getName]]} continue
-    if {[string match "${::spare_prefix}_*" [$inst getName]]} continue
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    # out of the chain
+    foreach inst $runs {
+      set previous [[$inst findITerm SCD] getNet]
+      set next [spare_chain_next [spare_flop_q $inst]]
+      if {[llength $next] != 1} { error "[$inst getName] drives [llength $next] scan inputs" }
+      set next [lindex $next 0]
+      $next disconnect
+      $next connect $previous
+      [$inst findITerm SCD] disconnect
     }
-  }
-  if {$best eq ""} { error "no scan flop to put the gathered registers ahead of" }
 
-  # back as one run ahead of it
-  set previous [[$best findITerm SCD] getNet]
-  [$best findITerm SCD] disconnect
-  foreach inst $registers {
-    [$inst findITerm SCD] connect $previous
-    set previous [spare_flop_q $inst]
+    # the chain's flop nearest to the gathering point
+    set best ""
+    set best_distance inf
+    foreach inst $order {
+      if {[dict exists $gathered [$inst getName]]} continue
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "chain $index holds no other flop" }
+
+    # back as one run ahead of it
+    set previous [[$best findITerm SCD] getNet]
+    [$best findITerm SCD] disconnect
+    foreach inst $runs {
+      [$inst findITerm SCD] connect $previous
+      set previous [spare_flop_q $inst]
+    }
+    [$best findITerm SCD] connect $previous
+    puts $report [format "scan chain %d: %d gathered registers as one run ahead of %s, %.1f um from the gathering point" \
+      $index [llength $runs] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
-  [$best findITerm SCD] connect $previous
-  puts $report [format "scan: %d gathered registers as one run ahead of %s, %.1f um from the gathering point" \
-    [llength $registers] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # the chain report from the netlist, in the stitcher's format, with its
