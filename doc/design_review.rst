@@ -405,8 +405,10 @@ found no failing case in the budgets.
        2.21 um above the row edge) comes within 0.125 um of the power rail,
        below the met1 spacing of 0.14 um.
      - low
-     - On those tracks the pad is lengthened along the track to 0.37 x
-       0.23 um, and the inner tracks are preferred.
+     - Pads go on the inner tracks only. The plan's lengthened pad of
+       0.37 x 0.23 um for the outer tracks is not needed, because every
+       open output of the spare types has a place on an inner track, and
+       the pad step fails on one that has none.
      - The base revision's DRC with the pads in place.
 
 The reviewer reported these four findings and no others.

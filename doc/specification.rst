@@ -600,8 +600,8 @@ Test structures
 All flops become scan flops and are stitched after placement into 16 chains
 by location, balanced within one flop. The 81 spare flops of the base
 revision (see `Spare cells`_) are stitched with them. The place stage then
-moves the 16 extrinsic registers of the ECO site into one run (see `Spare
-cells`_), which leaves 1,035 to 1,065 flops a chain. The scan ports stand
+moves the extrinsic registers of the ECO site within their chains (see
+`Spare cells`_), which keeps every chain's length. The scan ports stand
 in the RTL, with ``scan_out`` tied low until stitching. No chain ends on the reset
 synchronizer's first stage. The shift mode is timed at 25 MHz.
 
@@ -1050,14 +1050,15 @@ registers, so each register would keep the chain neighbour that it had
 before the gathering, up to several hundred micrometres away. In release
 1.2 ``ext1[2]`` drove the scaler and such a neighbour with a slew of 1.34 ns
 (record Spare cells and a metal-only ECO). After the gathering, the place
-stage therefore takes the 16 registers out of their chains, joins their
-chain neighbours, and puts them back as one run ahead of the scan flop
-nearest to the gathering point, so that each drives the scan input of the
-next one beside it. The timing-driven placement has put repeaters on some
-chain links by then, and the links are followed through them. No cell
-moves, so every spare cell keeps its place of release 1.2. The chain
-lengths change (see `Test structures`_), and the chain report is written
-from the netlist after the move.
+stage therefore takes the gathered registers of each chain out of it,
+joins their chain neighbours, and puts them back into the same chain as one
+run, ahead of that chain's scan flop nearest to the gathering point. Each
+register then drives the scan input of the next one beside it, and only
+the last of each run drives a flop farther away. The timing-driven
+placement has put repeaters on some chain links by then, and the links are
+followed through them. No cell moves, so every spare cell keeps its place
+of release 1.2, and every chain keeps its length. The chain report is
+written from the netlist after the move.
 
 The spares add 1,473 cells of 10,791 um\ :sup:`2`, 1.9% of the placed
 cells and 1.2% of the cell area. The scan cell area from synthesis fills
@@ -1071,29 +1072,28 @@ The base wafers are held after mcon, so every li1 pin that a metal-only
 change can connect must have its mcon contact in the base revision. The
 inputs of the spare gates have theirs on the tie routes, and the spare
 flops theirs on the scan chains. The inputs A, B and CIN of ``fa_1`` have
-met1 of their own, so they can be reached in met1 without a contact. Every open li1 output of a spare cell gets a
-contact and a met1 pad. These are the outputs of the spare gates and the
-unused HI output of each spare tie cell. The contact is the via
-``L1M1_PR``, the one that the router draws itself. Contact and pad are
-fixed special wiring of a net that has only that pin, named
-``spare_pad_<instance>_<pin>``. The router loads special wiring as fixed
-shapes and routes around it. The pad nets are dont_touch, like the spare
-gates and tie cells.
+met1 of their own, so they can be reached in met1 without a contact.
 
-The pad must cover the met1 minimum area of 0.083 um\ :sup:`2` and keep the
-met1 spacing of 0.14 um to the met1 rails of the power grid. It is a
-0.29 um square (0.084 um\ :sup:`2`) on the inner met1 tracks of a row,
-whose centres lie at least 0.525 um from the row edge (half the rail width,
-0.24 um, the spacing and half the square, 0.145 um). On the two outermost tracks, 0.51 and 2.21 um above the row edge, a
-square would come within 0.125 um of the rail. There the pad is lengthened
-along the track to 0.37 x 0.23 um (0.085 um\ :sup:`2`), which keeps 0.155 um
-from the rail. The placement prefers the inner tracks, and in the release
-1.3 base layout every pad is a square on an inner track.
+Every open li1 output of a spare cell gets a contact whose met1 is a pad.
+These are the outputs of the spare gates and the unused HI output of each
+spare tie cell. The contact is the via ``L1M1_PR_C``, whose met1 is a
+0.29 um square (0.084 um\ :sup:`2`), so it meets the met1 minimum area of
+0.083 um\ :sup:`2` alone. Its li1 and mcon shapes are those of the router's
+own contact ``L1M1_PR``. The contact is fixed special wiring of a net that
+has only that pin, named ``spare_pad_<instance>_<pin>``. The router loads
+special wiring as fixed shapes and routes around it. The pad nets are
+dont_touch, like the spare gates and tie cells. A separate met1 square is
+avoided, because DEF writes it as a special path, and with such pads the
+router's checker in sign-off found met1 spacing violations that the
+KLayout deck did not (record Contacts on spare outputs).
 
-The contact is placed on the inner tracks if a place there fits, and
-otherwise on the outermost ones. On those tracks its centre is the first
-of these points at which the contact's 0.17 um li1 square lies inside the
-pin:
+The square must keep the met1 spacing of 0.14 um to the met1 rails of the
+power grid, so its centre lies at least 0.525 um from the row edge (half
+the rail width, 0.24 um, the spacing and half the square, 0.145 um). On the
+two outermost tracks, 0.51 and 2.21 um above the row edge, it would come
+within 0.125 um of the rail, so pads go on the inner met1 tracks only. On
+those tracks the contact's centre is the first of these points at which
+its 0.17 um li1 square lies inside the pin:
 
 #. the router's own access point of the pin,
 #. the crossing of a met1 track and a met2 track nearest to that access
@@ -1101,7 +1101,10 @@ pin:
 #. the point on a met1 track nearest to that access point.
 
 The router's access point can let the li1 square overhang the pin, which
-the pad check does not allow.
+the pad check does not allow. An output without such a point on an inner
+track stops the stage. The lengthened pad (0.37 x 0.23 um) that an outer
+track would need is not drawn, because every open output of the spare
+types has a place on an inner track.
 
 The pads are drawn in the global route stage, after the last legalization
 (the detailed placement that follows the antenna repair) and before global
