@@ -300,14 +300,14 @@ macros, clock tree, cells and their
 places, fill, met5 and via4
 cells added, removed, moved, resized       0, 0, 0, 0                   ECO stage of the release
                                                                         run, ECO sign-off
-contacts (li1 to met1)                     all 293,961 of the base in   ECO stage and ECO sign-off
+contacts (li1 to met1)                     all 288,949 of the base in   ECO stage and ECO sign-off
                                            place, none new              (frozen li1 and mcon)
-nets with new wiring                       127 of 81,961, no other      ECO stage and ECO sign-off
+nets with new wiring                       127 of 79,453, no other      ECO stage and ECO sign-off
                                            wire touched
 GDS layers that differ (masks of the       met1, via, met2, via2,       ``make eco-mask-layers``
 respin)                                    met3, via3, met4
-extrinsic register to page write           +2.844 ns in the ECO         ECO stage
-register, setup slack at ss                stage's report (+9.078 ns
+extrinsic register to page write           +3.054 ns in the ECO         ECO stage
+register, setup slack at ss                stage's report (+8.906 ns
                                            in the base)
 other slack of the block, latency,         unchanged                    ECO sign-off, route and ECO
 schedule, scan chains                                                   stage reports
