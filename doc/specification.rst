@@ -797,18 +797,23 @@ if less time lies outside the window while the spread grew by at most
 After the registers, an SRAM clock pin that arrives earlier than the window
 gets a buffer of its own in front of the pin. The same balance runs again
 in the route stage on the routed layout, with each round's changes placed,
-routed and extracted, on a window of 0.10 ns before the mean and 0.08 ns
+routed and extracted, on a window of 0.06 ns before the mean and 0.08 ns
 after it, because the routed tree differs from the trial global route by up
 to 0.1 ns, branch by branch, and the latest branches come out about 0.03 ns
-later against the mean in the kit's extractor than in the router's.
+later against the mean in the kit's extractor than in the router's. The
+early side is the narrower since release 1.3, because the latest branch
+cannot be brought earlier and the spread is closed from the early side.
 
 The builder misjudges the delay behind each clock gate, so with the 329
 gates whole gated branches come out early or late in their own direction.
 The latest are the outer SISO's window rows, whose 48 registers a row lie
 along 1,000 um of the east edge behind three buffer levels. With the
-balance on the routes, the register spread at ss_100C_1v60 is within the
-0.3 ns target by 0.006 ns with the 81 spare flops among the registers
-(record Spare cells and a metal-only ECO); release 1.1, without the
+balance on the routes, the register spread at ss_100C_1v60 was within the
+0.3 ns target by 0.006 ns in release 1.2 with the 81 spare flops among the
+registers (record Spare cells and a metal-only ECO). In release 1.3 it is
+0.306 ns, 0.006 ns over the target, with the latest register behind the
+gate of ``u_outer_siso.g_alpha[19]`` (record Contacts on spare outputs);
+release 1.1, without the
 balance on the routes, missed the target there (0.456 ns) and the SRAM pin
 limit (0.256 ns).
 
@@ -902,7 +907,10 @@ Release run 1.1). The clock balance on the routes of release 1.1.1 adds
 0.9 mW in the clock tree: 119.5 mW and 119.4 mW (record Release run
 1.1.1). The spare cells of release 1.2 add 2.6 mW, 1.9 mW of it in the
 clock tree and about 0.4 mW in the spare flops: 122.1 mW in both revisions
-(record Release run 1.2). The plan's further means (the equalizer's rings as
+(record Release run 1.2). Release 1.3 draws 122.9 mW in the base revision
+and 122.8 mW in the ECO revision, 0.9 mW more in the clock tree, which the
+narrower early window of the balance delays further (record Release run
+1.3). The plan's further means (the equalizer's rings as
 rows, the buffering below the gates, the SRAM ports' clocks in idle cycles)
 were not needed. The SRAMs' clock pins draw the same energy for every edge
 whether a port is selected or not, so their selects alone would have saved
