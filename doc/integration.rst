@@ -128,14 +128,14 @@ edges, as the static IR analysis assumes.
 Figure                                     Base          ECO
 =========================================  ============  ============
 static IR drop per rail, limit 3%          0.39%         0.39%
-                                           (7.0 mV)      (7.0 mV)
-power on the workload, limit 128 mW        122.1 mW      122.1 mW
+power on the workload, limit 128 mW        122.9 mW      122.8 mW
 =========================================  ============  ============
 
 The figures are from the whole sign-off runs on the release layouts
-(Release run 1.2), routed DEF sha256 ``90eb4066...`` (base) and
-``c9d6c62f...`` (ECO). Release 1.1.1 drew 119.5 mW and 119.4 mW, before the
-spare cells, release 1.0 151.2 mW and 151.0 mW.
+(Release run 1.3), routed DEF sha256 ``59a0a5ea...`` (base) and
+``dfaa8296...`` (ECO). Release 1.2 drew 122.1 mW in both revisions,
+release 1.1.1 119.5 mW and 119.4 mW, before the spare cells, release 1.0
+151.2 mW and 151.0 mW.
 
 The drop is taken with ideal supplies on the 96 met5 pin shapes of each
 rail. The drop of the chip's grid up to these pins adds to the block's own,
@@ -165,19 +165,20 @@ Corner          Mean (ns)  Registers,        Farthest SRAM   Model tree path,
                            earliest and      pin from the    min and max (ns)
                            latest (ns)       mean (ns)
 ==============  =========  ================  ==============  ================
-ss_100C_1v60    4.387      4.262, 4.556      +0.123          4.106, 4.400
-tt_025C_1v80    2.429      2.343, 2.521      +0.081          2.258, 2.436
-ff_n40C_1v95    1.616      1.547, 1.678      +0.054          1.491, 1.622
+ss_100C_1v60    4.341      4.215, 4.521      +0.132          4.059, 4.365
+tt_025C_1v80    2.404      2.309, 2.499      +0.085          2.224, 2.415
+ff_n40C_1v95    1.600      1.526, 1.676      +0.063          1.471, 1.620
 ==============  =========  ================  ==============  ================
 
 The first three columns are the base revision's clock report in the
-release run (Release run 1.2), on the hand-off SPEF files, with the 81
+release run (Release run 1.3), on the hand-off SPEF files, with the 81
 spare flops among the registers. The ECO revision's report differs by at
-most 2 ps. The model tree paths are the first entries of the
+most 1 ps. The model tree paths are the first entries of the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the base
-set's timing models. At ss_100C_1v60 the registers spread over 0.294 ns
-and the farthest SRAM pin (``u_ext3.u_macro/clk0``) lies 0.123 ns from the
-mean, within the block's own targets of 0.3 and 0.2 ns.
+set's timing models. At ss_100C_1v60 the registers spread over 0.306 ns,
+0.006 ns more than the block's own target of 0.3 ns, and the farthest SRAM
+pin (``u_ext3.u_macro/clk1``) lies 0.132 ns from the mean, within its target
+of 0.2 ns.
 
 Port timing
 -----------
@@ -212,17 +213,17 @@ unconstrained.
 =========================================  ==============  ==============
 Slack in the block (ns)                    Base            ECO
 =========================================  ==============  ==============
-setup, func, ss_100C_1v60                  +0.378          +0.378
-hold, func, ff_n40C_1v95                   +0.076          +0.076
-setup, shift, ss_100C_1v60                 +17.67          +17.67
-worst port margin of the timing models,    +3.126          +3.126
+setup, func, ss_100C_1v60                  +0.312          +0.312
+hold, func, ff_n40C_1v95                   +0.039          +0.039
+setup, shift, ss_100C_1v60                 +17.53          +17.53
+worst port margin of the timing models,    +2.964          +2.964
 setup, func, ss_100C_1v60
-worst port margin of the timing models,    +0.052          +0.052
+worst port margin of the timing models,    +0.080          +0.080
 hold, func, ff_n40C_1v95
 =========================================  ==============  ==============
 
 The slacks are from the whole sign-off runs on the release layouts (Release
-run 1.2), and the port margins from the release run's hand-off checks of
+run 1.3), and the port margins from the release run's hand-off checks of
 both sets, all at ``scan_in``. The margins are low by up to the clock tree's spread
 (`Hand-off check`_).
 
@@ -341,9 +342,9 @@ recursion-equivalence`` writes it into the set of the build folder.
 Revision   Verdict                    Run
 =========  =========================  ==========================================
 base       ``RECURSION EQUIVALENT``   hand-off check of the base set in the
-                                      release run of 1.2 (``90eb4066...``)
+                                      release run of 1.3 (``59a0a5ea...``)
 ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set in the
-                                      release run of 1.2 (``c9d6c62f...``)
+                                      release run of 1.3 (``dfaa8296...``)
 =========  =========================  ==========================================
 
 Hand-off check
@@ -408,6 +409,8 @@ ECO        ``HANDOFF PASS``, nothing left unopened     ``make eco-handoff-check`
                                                        the release run
 =========  ==========================================  ===============================
 
-The 77 single-pin nets without parasitics are listed as notes. Before the hand-off SDC files named their
+The single-pin nets without parasitics are listed as notes: 1,372 in the
+base set (77 of the logic and the 1,295 pad nets of the spare outputs) and
+1,274 in the ECO set, whose 98 used pads joined the scaler's nets. Before the hand-off SDC files named their
 reference register, both sets failed with two misses, because the SDC files
 sourced the sign-off tool's helper.

@@ -2,6 +2,150 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 of ``tdec`` is commit f2f2f77 (tag ``release-1.3``). It is
+release 1.2 with a contact on every spare output of the base revision and
+the ECO revision rebuilt so that it keeps every contact of the base, for
+base wafers held after the mcon contacts, before met1. The respin of the
+ECO revision is then met1 to met4 and via to via3, seven masks in place of
+eight. The function, the latency of 15,193 cycles, the constraints, the
+outline, the macros, the pins, the spare cells' types, counts and places
+and the locked limits are those of release 1.2. Releases 1.2 (51876a9) and
+1.1.1 (3b43880) stay at their own commits and were not built again for
+this release.
+
+Both revisions are signed off: the whole sign-off of each on the release
+layouts gives SIGNOFF PASS with the locked limits, the power goal included,
+and no pending row. The ECO revision's frozen check passes with li1 and
+mcon frozen beside base_layers, clock_tree, pins, pin_order, outline,
+ports, met5 and via4, with 0 cells added and 0 moved. The project's own
+checks pass but one: the clock report's register spread at ss_100C_1v60 is
+0.306 ns in both revisions, 0.006 ns over its target of 0.3 ns, so ``make
+signoff`` ends with the two clock-report steps failed.
+
+What changed from 1.2
+---------------------
+
+* Contacts on spare outputs. Each of the 1,295 open li1 outputs of the
+  spare cells (spare gates, and the unused HI output of each spare tie)
+  carries an ``L1M1_PR_C`` contact, whose met1 is a 0.29 um pad, as fixed
+  special wiring of a net that has only that pin, drawn in the global route
+  stage on an inner met1 track and checked to lie inside its pin in that
+  stage and again after the route stage's repairs (specification, Contacts
+  on spare outputs).
+* ECO revision. Each li1 pin of a changed net is reached only through the
+  contact that the base has on it: in the route session the pin leaves the
+  net and a met1 terminal over its contact takes its place. The stage fails
+  on an li1 pin without a base contact and on any contact that differs
+  from the base's in count or place. Antennas on the changed nets are
+  repaired by bridges to a higher layer. 0 cells added or moved, 0
+  contacts added or moved, 127 nets routed again.
+* The sign-off configuration of the ECO revision freezes li1 and mcon with
+  base_layers, clock_tree, pins, pin_order, outline, ports, met5 and via4.
+  The pending row of release 1.2, which listed the li1 item as a fault of
+  the sign-off command, is gone.
+* The list of changed GDS layers fails when any layer below met1 differs,
+  mcon included, and is shown failing on a copy with one contact moved as
+  well as on one with a cell moved.
+* Scan order at the ECO site. The extrinsic registers that the place stage
+  gathers now form one run in each chain, so each drives the next one's
+  scan input beside it; no cell moves and every chain keeps its length.
+  The ECO revision's extrinsic-to-page-write setup slack at ss_100C_1v60
+  went from +1.998 ns (release 1.2) to +3.054 ns.
+* The clock balance on the routes has an early window of 0.06 ns in place
+  of 0.10 ns.
+
+Layouts
+-------
+
+==========  ==========================  ==========================  ===========
+Revision    Routed DEF sha256           Routed netlist sha256       Sign-off
+==========  ==========================  ==========================  ===========
+base        ``59a0a5ea...``             ``cd6ea41b...``             SIGNOFF PASS
+ECO         ``dfaa8296...``             ``70a4092d...``             SIGNOFF PASS
+==========  ==========================  ==========================  ===========
+
+The working build of the same commit gave the same routed DEFs and
+netlists as the release run.
+
+=====================================  ==============  ==============
+Figure                                 1.2             1.3
+=====================================  ==============  ==============
+power, base / ECO                      122.1 / 122.1   122.9 / 122.8
+                                       mW              mW
+setup slack at ss_100C_1v60            +0.378 ns       +0.312 ns
+hold slack (ff_n40C_1v95)              +0.076 ns       +0.039 ns
+ECO: cells added / moved               0 / 0           0 / 0
+ECO: contacts added / moved            127 added       0 / 0
+ECO: masks of the respin               8 (mcon to      7 (met1 to
+                                       met4)           met4)
+ECO: extrinsic to page write, setup    +1.998 ns       +3.054 ns
+at ss
+register clock spread at ss            0.294 ns        0.306 ns
+=====================================  ==============  ==============
+
+Misses and open items
+---------------------
+
+The release run took 2 h 03 min, and 14 of its 16 steps passed. The two
+steps that failed are the clock reports of the two revisions (first item
+below). The sign-off command gave its ``lock`` check as not applicable in
+the release clone, which lies outside the project's folder.
+
+* The clock report's register spread at ss_100C_1v60 misses its target:
+  0.306 ns against 0.3 ns, in both revisions (tt 0.190 ns and ff 0.149 ns
+  pass, and every SRAM clock pin is within 0.132 ns of the mean). The
+  latest register sits behind a window row's clock gate, and the balance
+  on the routes cannot bring it earlier; an early window of 0.06 ns took
+  the spread from 0.343 to 0.306 ns, and narrower windows did not help
+  (record Contacts on spare outputs).
+* The hold slack at ff_n40C_1v95 fell from +0.076 to +0.039 ns, because the
+  balance now delays the earliest clock branches further.
+* The ECO revision's extrinsic-to-page-write paths keep +3.054 ns of setup
+  slack at ss_100C_1v60 (+1.998 ns in release 1.2), below the 4 ns of the
+  plan. Six spare gates take 3.0 ns and the page-write side's repair
+  buffers of the base most of the rest.
+* The tie nets that lose pins in the ECO revision are routed again with
+  their remaining contacts held, where the plan kept the rest of their
+  wiring; only met1 and above change either way.
+* One spare, ``spare_g011_o21ai_1_7``, has two input contacts 0.12 um
+  apart on its tie route, closer than two nets may be, so a change can use
+  it only with both inputs on one net. The ECO stage leaves it out.
+* The route session of the ECO stage takes the li1 pins off their nets, so
+  it cannot see antennas. The last session bridges them afterwards on the
+  changed nets alone (6 bridges in this release) and fails on any left.
+* The power rose by 0.8 mW against release 1.2 (122.9 against 122.1 mW),
+  all of it in the clock tree (18.0 against 17.1 mW, sign-off's power
+  figures), which the narrower balance window fills with more delay.
+* Fault runs: the ECO scalers' site check passed on the working build
+  (both scalers EQUIVALENT, the faulty copy NOT-EQUIVALENT at
+  ``scaled[0]``); the whole-netlist fault proofs of the recursions and of
+  the ECO were not run for this release.
+* Open items carried from 1.2: mutant survivors 4, 10, 93, 98 and 108
+  judged by reading only; RTL compare points on random cycles; test-mode
+  paths not proved; cells 63,456 against the estimate of 38,000;
+  typical-only SRAM timing and power; DRC without density and with SRAM
+  black boxes; glitch power left out of the power figure.
+
+Run and not run
+---------------
+
+Run at the release commit: the release run above. ``.ci/run`` ran from a
+clean clone of commit feaeb9e with an empty ``HOME`` (``make ci``: 7
+passed, 0 failed); the two commits after it up to the release commit
+change only the sign-off record, a run record and the integration notes.
+Run on the working build of the same commit, whose routed DEFs and
+netlists equal the release run's: the renewal of the record, ``make
+eco-mask-layers-demo`` (exit 1 on a GDS with one cell moved and on one
+with one contact moved, as required), the ECO scalers' site check and the
+clock balance trials of the record Contacts on spare outputs. Not run: the
+whole-netlist fault proofs, a metal-only ECO on base wafers of another
+process lot, any timing of the block inside a chip, a gate-level
+simulation with back-annotated delays, a current-density check, and any
+measurement of silicon.
+
 Release 1.2
 ===========
 

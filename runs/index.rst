@@ -16,13 +16,39 @@ the clock balance on the routes and the ECO stage's repair of its own nets
 (routed DEF sha256 ``21daf0b0...``, ECO ``1399836c...``). The sixth, the
 layout of release 1.2, is built by ``make`` at commit 51876a9, with the
 spare cells and the metal-only ECO revision (routed DEF sha256
-``90eb4066...``, ECO ``c9d6c62f...``). The flow
+``90eb4066...``, ECO ``c9d6c62f...``). The seventh, the layout of release
+1.3, is built by ``make`` at commit f2f2f77, with a contact on every spare
+output and the ECO revision on the base's contacts (routed DEF sha256
+``59a0a5ea...``, ECO ``dfaa8296...``). The flow
 rebuilds byte-identical results from the same commit, so the stage reports of any build folder made from it hold these
 figures. Setup slack is at ss_100C_1v60 and hold slack the worst of the
 three corners, both in mode ``func``.
 
 Table of runs
 -------------
+
+Release 1.3 layout, commit f2f2f77:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+synthesis       ideal, by fanout   -2.961    -2,157.6    \-        \-         \-     2.100       20
+placement       placement          0.409     0.000       0.045     90         \-     2.275       20
+clock tree      trial global       0.402     0.000       0.082     \-         \-     2.332       20
+                route
+global route    global routes      0.320     0.000       0.083     348        \-     2.327       20
+route           router's, kit max  0.182     0.000       0.065     \-         0      2.334       20
+views           OpenRCX            0.313     0.000       0.039     \-         \-     \-          20
+sign-off        sign-off's own     0.3123    0.000       0.0392    \-         0      2.305       21
+ECO stage       router's, kit max  0.182     0.000       0.065     \-         0      \-          20
+ECO sign-off    sign-off's own     0.3123    0.000       0.0392    \-         0      2.305       21
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+The synthesis and the stages up to the place stage's global placement
+equal those of release 1.2. The place stage then moves the gathered
+registers within their scan chains, the global route stage draws the
+pads, and the route stage's clock balance has an early window of 0.06 ns.
 
 Release 1.2 layout, commit 51876a9:
 
@@ -198,6 +224,11 @@ Record                  Content
 19-release-1.2          release 1.2: ``make signoff`` from a fresh clone,
                         both whole sign-off runs and the project's checks,
                         the fault runs and the mask list's failing case
+20-contacts             contacts on spare outputs, the scan order at the
+                        ECO site, the ECO stage on held contacts and its
+                        faults on the way, the clock balance trials
+21-release-1.3          release 1.3: ``make signoff`` from a fresh clone,
+                        both whole sign-off runs and the project's checks
 ======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
@@ -206,10 +237,7 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-On the release 1.2 layouts, one: the ECO revision's whole sign-off stays
-open on the frozen check's li1 item, a fault of the sign-off command that
-counts each new mcon contact as an li1 change (``signoff/pending``). The
-project's GDS comparison shows li1 and every lower layer unchanged. The
-register clock spread at ss_100C_1v60 meets its target of 0.3 ns by 0.006
-ns. The open weaknesses are listed in the release notes
-(``doc/release.rst``).
+On the release 1.3 layouts, one: the clock report's register spread at
+ss_100C_1v60 is 0.306 ns in both revisions, 0.006 ns over its target of
+0.3 ns. Both whole sign-offs give SIGNOFF PASS with no pending row. The
+open weaknesses are listed in the release notes (``doc/release.rst``).

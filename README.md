@@ -8,76 +8,74 @@ and an outer sliding-window log-MAP decoder over five iterations. Decoded
 bytes and a status packet per block leave on the east edge a fixed 15,193
 cycles after each block's last symbol. The block is one flat level, `tdec`,
 in sky130hd at 86.10 MHz with seven 1024x8 SRAMs and full scan. It comes in
-two revisions: the base revision, which carries spare cells, and the ECO
-revision `tdec_eco`, which scales the inner decoder's extrinsic values by
-3/4 and is made from those spares in metal alone, on base wafers held
-after li1.
+two revisions: the base revision, which carries spare cells with a contact
+on every pin that a later change can connect, and the ECO revision
+`tdec_eco`, which scales the inner decoder's extrinsic values by 3/4 and is
+made from those spares in metal alone, on base wafers held after the mcon
+contacts.
 
 ![Routed layout of tdec](runs/layout.png)
 
 ## Targets and results
 
-Release 1.2 is commit 51876a9 (tag `release-1.2`). It is release
-1.1.1 (commit 3b43880, tag `release-1.1.1`) with 1,473 spare cells in the
-base revision and the ECO revision rebuilt as a metal-only change from them:
-no cell is added, moved or resized, and only mcon, met1 to met4 and their
-vias differ. The function, latency, constraints, outline, macros and pins
-are those of release 1.1.1. The figures below are from the release run of
-1.2: `make signoff` once, from a fresh clone with an empty build folder,
-which rebuilt both revisions to GDS, ran the whole sign-off of each and the
-project's own checks (record Release run 1.2 in `runs/`). "Sign-off" is the
-base revision's whole `signoff run signoff/tdec.toml`, and "ECO sign-off"
-the ECO revision's.
+Release 1.3 is commit f2f2f77 (tag `release-1.3`). It is release 1.2
+(commit 51876a9, tag `release-1.2`) with a contact on each of the 1,295
+open spare outputs of the base revision and the ECO revision rebuilt so
+that it keeps every contact of the base: no cell and no contact is added
+or moved, and only met1 to met4 and via to via3 differ, seven masks. The
+function, latency, constraints, outline, macros, pins and spare cells are
+those of release 1.2. The figures below are from the release run of 1.3:
+`make signoff` once, from a fresh clone with an empty build folder, which
+rebuilt both revisions to GDS, ran the whole sign-off of each and the
+project's own checks (record Release run 1.3 in `runs/`). "Sign-off" is
+the base revision's whole `signoff run signoff/tdec.toml`, and "ECO
+sign-off" the ECO revision's.
 
 | Target | Limit | Base | ECO | Run |
 |---|---|---|---|---|
-| Power on the workload (estimate, typical-only SRAM model), release 1.2 | <= 128 mW | 122.1 mW | 122.1 mW | sign-off |
-| Power on the workload, release 1.1.1 | | 119.5 mW | 119.4 mW | sign-off of release 1.1.1 |
-| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.378 ns | +0.378 ns | sign-off |
-| Hold slack, every mode and corner | >= 0 ns | +0.076 ns (ff_n40C_1v95) | +0.076 ns (ff_n40C_1v95) | sign-off |
-| Setup slack, `scan_clk` 40 ns (shift), ss_100C_1v60 | >= 0 ns | +17.67 ns | +17.67 ns | sign-off |
+| Power on the workload (estimate, typical-only SRAM model), release 1.3 | <= 128 mW | 122.9 mW | 122.8 mW | sign-off |
+| Power on the workload, release 1.2 | | 122.1 mW | 122.1 mW | sign-off of release 1.2 |
+| Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.312 ns | +0.312 ns | sign-off |
+| Hold slack, every mode and corner | >= 0 ns | +0.039 ns (ff_n40C_1v95) | +0.039 ns (ff_n40C_1v95) | sign-off |
+| Setup slack, `scan_clk` 40 ns (shift), ss_100C_1v60 | >= 0 ns | +17.53 ns | +17.53 ns | sign-off |
 | Block latency, last sample to first byte | <= 18,432 cycles, equal for every block | 15,193, spread 0 | 15,193, spread 0 | sign-off, testbench |
 | Block interval, samples 8 cycles apart | <= 8,192 cycles | 8,192 | 8,192 | sign-off, testbench `workload` |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.39% (7.0 mV) | 0.39% (7.0 mV) | sign-off |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.39% (7.05 mV) | 0.39% (7.05 mV) | sign-off |
 | Cells: estimate about 38,000; size check at most 1.5 times the planned 76,000 | <= 114,000 | 63,456 | 63,940 | sign-off |
-| Spare cells: 81 grid groups of 16 and a cluster of 177 at the extrinsic registers | | 1,473 cells, 10,791 um2 (1.2% of the cell area) | 98 taken (82 for the scaler, 16 output buffers) | place and ECO stages |
+| Spare cells: 81 grid groups of 16 and a cluster of 177 at the extrinsic registers, in their places of release 1.2 | | 1,473 cells, 10,791 um2 | 98 taken (82 for the scaler, 16 output buffers) | place and ECO stages |
+| Contacts on spare outputs (`L1M1_PR_C`, inner met1 tracks, each inside its pin) | every open spare output | 1,295 | 98 of them on the scaler's nets | global route and route stages, `make pad-check-demo` |
 | Die, outline limit of the specification, held from release 1.0 with its macros and pins | <= 3,333,000 um2 | 2,307.36 x 1,444.32 um, 3,332,566 um2 | same | sign-off, `make check-floorplan` |
-| Register clock spread (project's clock report) | <= 0.3 ns | 0.294 ns at ss, 0.179 tt, 0.131 ff | 0.294 ns at ss, 0.177 tt, 0.131 ff | `make clock-report` |
-| SRAM clock pins against mean register arrival | within 0.2 ns | 0.123 ns at ss, 0.081 tt, 0.054 ff | 0.122 ns at ss, 0.080 tt, 0.053 ff | `make clock-report` |
+| Register clock spread (project's clock report) | <= 0.3 ns | 0.306 ns at ss (missed), 0.190 tt, 0.149 ff | 0.306 ns at ss (missed), 0.190 tt, 0.149 ff | `make clock-report` |
+| SRAM clock pins against mean register arrival | within 0.2 ns | 0.132 ns at ss, 0.085 tt, 0.063 ff | 0.131 ns at ss, 0.085 tt, 0.063 ff | `make clock-report` |
 | DRC, LVS, antennas, router check | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
 | Line and branch coverage | >= 90% | 99.2%, 97.7% | 98.9%, 97.3% | sign-off |
 | Mutants caught (all modules / control) | 85% / 70% | 93% / 85% | 93% / 85% | sign-off |
 | Recursions equal to the frozen RTL (RTL and routed netlist) | proved | RECURSION EQUIVALENT | RECURSION EQUIVALENT | `make views`, `make eco` |
-| ECO: cells added / moved (goals; the requirements allow 150 / 400) | 0 / 0 | | 0 / 0, 131 nets rerouted | ECO sign-off |
-| ECO: clock tree, macros, pins, outline, base layers, met5, via4 | unchanged | | unchanged | ECO sign-off (frozen) |
-| ECO: li1 and every layer below mcon | unchanged | | unchanged in the GDS; the sign-off command's li1 item is open (see Status) | `make eco-mask-layers`, ECO sign-off |
-| ECO: masks of the respin | mcon to met4 | | mcon, met1, via, met2, via2, met3, via3, met4 | `make eco-mask-layers` |
-| ECO: extrinsic register to page write, setup at ss | >= 0 ns | +8.680 ns | +1.998 ns | ECO stage |
+| ECO: cells added / moved (goals; the requirements allow 150 / 400) | 0 / 0 | | 0 / 0; 127 nets routed again (225 rerouted in sign-off's count, with the 98 merged pad nets) | ECO stage, ECO sign-off |
+| ECO: contacts added / moved against the base | 0 / 0 | 288,949 | 0 / 0, all 288,949 in the base's places | ECO stage, ECO sign-off (frozen li1 and mcon) |
+| ECO: clock tree, macros, pins, outline, base layers, li1, mcon, met5, via4 | unchanged | | unchanged | ECO sign-off (frozen) |
+| ECO: masks of the respin | met1 to met4, via to via3 | | met1, via, met2, via2, met3, via3, met4 (seven); release 1.2 also needed mcon (eight) | `make eco-mask-layers` |
+| ECO: extrinsic register to page write, setup at ss | >= 0 ns | +8.906 ns | +3.054 ns (release 1.2: +1.998 ns) | ECO stage |
 
 Paths that touch the SRAMs are timed on their typical-only Liberty with a
 10% derate, so those slacks, the power and the IR drop are estimates.
 
 ## Status
 
-The base revision of release 1.2 is signed off: its whole sign-off gives
-SIGNOFF PASS on the release layout (routed DEF sha256 `90eb4066...`), with
-the power goal of at most 128 mW, and the project's own checks on it pass
-(scan shift through all 16 chains with the 81 spare flops, the four-state
-reset check, the floorplan check, the clock report, the symbol order check,
-the recursion equivalence and the hand-off set check).
+Both revisions of release 1.3 are signed off: the whole sign-off of each
+gives SIGNOFF PASS on the release layouts (routed DEF sha256
+`59a0a5ea...` and `dfaa8296...`), with the power goal of at most 128 mW
+and no pending row. The ECO revision's frozen check passes with li1 and
+mcon frozen, so base wafers can be held after the contacts, and the
+metal-only change adds or moves no cell and no contact.
 
-The ECO revision of release 1.2 is not signed off. Its whole sign-off
-(routed DEF sha256 `c9d6c62f...`) passes every check but one item: the
-frozen check counts each new mcon contact as an li1 change, so the 127
-contacts that the metal-only change needs fail its li1 item, although a
-contact's li1 shape lies inside the cell's li1 pin and the li1 mask does
-not change. This is a fault of the sign-off command, not of the layout, and
-the item stands in `signoff/pending` with a reason that starts with
-`tool:`. The project's own comparison of the two revisions' GDS (`make
-eco-mask-layers`) stands in for it: li1 and every layer below mcon are the
-same, and the masks of the respin are mcon, met1 to met4 and their vias.
-Every other frozen item passes (base layers, clock tree, pins, pin order,
-outline, ports, met5, via4), with 0 cells added, removed, moved or resized.
+The project's own checks pass (scan shift through all 16 chains, the
+four-state reset check, the floorplan check, the symbol order check, the
+recursion equivalence, the hand-off set check, the pad check and the ECO
+stage's contact checks on bad inputs, the ECO equivalence and the list of
+changed GDS layers) but one: the clock report's register spread at
+ss_100C_1v60 is 0.306 ns in both revisions, 0.006 ns over its target of
+0.3 ns, so `make signoff` ends with the two clock-report steps failed.
 
 The release notes in `doc/release.rst` list what is signed off, what is
 estimated and what stays open.
@@ -103,7 +101,8 @@ for both revisions, with each revision's hand-off set (`make views` and
 `make eco`, described in `doc/integration.rst`), and the list of GDS
 layers in which the ECO revision differs (`make eco-mask-layers`); `make
 signoff` runs the whole sign-off of both and the project's own checks on
-them. `make
+them, among them the spare pads' check and the ECO stage's contact checks
+on bad inputs (`make pad-check-demo`, `make eco-contacts-demo`). `make
 power-check` runs the sign-off's power check alone on the routed layout and
 splits the power by unit and register group, and `make check-floorplan
 OUTLINE_REFERENCE=DEF` compares the die, macros and pins with an earlier
