@@ -97,10 +97,12 @@ the release clone, which lies outside the project's folder.
 * The clock report's register spread at ss_100C_1v60 misses its target:
   0.306 ns against 0.3 ns, in both revisions (tt 0.190 ns and ff 0.149 ns
   pass, and every SRAM clock pin is within 0.132 ns of the mean). The
-  latest register sits behind a window row's clock gate, and the balance
-  on the routes cannot bring it earlier; an early window of 0.06 ns took
-  the spread from 0.343 to 0.306 ns, and narrower windows did not help
-  (record Contacts on spare outputs).
+  latest register (``u_outer_siso.g_store[0].row1[24]``) is 0.180 ns after
+  the mean and the earliest 0.126 ns before it. On the first layout of
+  this release the latest, behind a window row's clock gate, could not be
+  brought earlier by the balance on the routes; an early window of 0.06 ns
+  took the spread from 0.343 to 0.306 ns, and narrower windows did not
+  help (record Contacts on spare outputs).
 * The hold slack at ff_n40C_1v95 fell from +0.076 to +0.039 ns, because the
   balance now delays the earliest clock branches further.
 * The ECO revision's extrinsic-to-page-write paths keep +3.054 ns of setup

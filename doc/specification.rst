@@ -811,8 +811,9 @@ along 1,000 um of the east edge behind three buffer levels. With the
 balance on the routes, the register spread at ss_100C_1v60 was within the
 0.3 ns target by 0.006 ns in release 1.2 with the 81 spare flops among the
 registers (record Spare cells and a metal-only ECO). In release 1.3 it is
-0.306 ns, 0.006 ns over the target, with the latest register behind the
-gate of ``u_outer_siso.g_alpha[19]`` (record Contacts on spare outputs);
+0.306 ns, 0.006 ns over the target, with the latest register
+(``u_outer_siso.g_store[0].row1[24]``) 0.180 ns after the mean and the
+earliest 0.126 ns before it (record Contacts on spare outputs);
 release 1.1, without the
 balance on the routes, missed the target there (0.456 ns) and the SRAM pin
 limit (0.256 ns).

@@ -195,8 +195,10 @@ release 1.2 (late 0.08, early 0.10)         0.294 ns    0.179 ns    0.131 ns
 1.3, runs by chain, late 0.08, early 0.06   0.306 ns    0.190 ns    0.149 ns
 ==========================================  ==========  ==========  ==========
 
-The last row is the release layout. Its spread at ss_100C_1v60 misses the
-target of 0.3 ns by 0.006 ns; tt and ff and every SRAM clock pin (0.132 ns
+The last row is the release layout, where the latest register is
+``u_outer_siso.g_store[0].row1[24]`` (0.180 ns after the mean) and the
+earliest ``u_outer_siso.forward_branch[39]`` (0.126 ns before it). Its
+spread at ss_100C_1v60 misses the target of 0.3 ns by 0.006 ns; tt and ff and every SRAM clock pin (0.132 ns
 at ss, target 0.2 ns) pass. The balance's rounds are judged on the
 router's extraction, where the same layout reads 0.328 ns at the end of
 the route stage, and the narrower windows did not carry over in a steady
