@@ -138,6 +138,9 @@ Run at the release commit: the release run above. ``.ci/run`` ran from a
 clean clone of commit feaeb9e with an empty ``HOME`` (``make ci``: 7
 passed, 0 failed); the two commits after it up to the release commit
 change only the sign-off record, a run record and the integration notes.
+It passed again on commit b6cf698, after the release documents (7 passed,
+0 failed, 562 s). ``signoff run ... --only lock`` of both revisions in the
+project's folder passed (3 of 3 and 2 of 2 items).
 Run on the working build of the same commit, whose routed DEFs and
 netlists equal the release run's: the renewal of the record, ``make
 eco-mask-layers-demo`` (exit 1 on a GDS with one cell moved and on one

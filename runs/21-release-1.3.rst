@@ -13,7 +13,9 @@ The sign-off record had been renewed before the run from the working build
 of the same flow (commit 363aec2), so the record check compares the run
 with these layouts' own figures. The clone lies outside the project's
 folder, so the sign-off command found no lock to compare there and gave
-``lock`` as not applicable.
+``lock`` as not applicable; ``signoff run ... --only lock`` of both
+revisions in the project's folder, whose locked files equal those of
+f2f2f77, passed (3 of 3 and 2 of 2 items).
 
 Build
 -----
