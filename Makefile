@@ -137,7 +137,7 @@ $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
 	@$(call logged,$(call layout_run,flow/global_route.tcl),global_route)
 
 $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
-	@$(call stamp,$(BUILD)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl flow/spare_pads.tcl flow/clock_balance.tcl tools/hooks/clock_trial.tcl tools/hooks/post_route.tcl,$(call layout_run,flow/route.tcl))
+	@$(call stamp,$(BUILD)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl flow/spare_pads.tcl flow/clock_balance.tcl flow/view_spef.tcl tools/hooks/clock_trial.tcl tools/hooks/post_route.tcl,$(call layout_run,flow/route.tcl))
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	@$(call logged,$(call layout_run,flow/route.tcl),route)

@@ -5,10 +5,13 @@
 # own, each branch that arrives early as a whole gets one more
 # buffer, and an early register whose driver also serves registers in the
 # window gets a buffer of its own. Branches are found from the clock port
-# down, so the step needs no instance names. The changes of a round are
-# timed together, and a change is taken back if its branch did not come
-# closer to the window around the register mean or went beyond the spread
-# that the round started with. The SRAM clock pins follow the registers.
+# down, so the step needs no instance names but for the delay buffers that
+# it puts in itself (clock_delay, clock_pin_delay), which the balance on the
+# kit's extraction (mode extracted) may take out again. The changes of a
+# round are timed together, and a change is taken back if its branch did
+# not come closer to the window around the register mean or went beyond the
+# spread that the round started with. The SRAM clock pins follow the
+# registers.
 
 proc clock_node_walk {} {
   set registers [dict create]
@@ -264,9 +267,62 @@ proc clock_delay {node} {
   return [list delay $node [$buffer getName]]
 }
 
+# A branch that arrives late as a whole may carry a delay buffer that an
+# earlier balance put in while it was early, on the estimates of that
+# time. On the extracted routes, the highest such buffer of the branch
+# (its own names clock_delay and clock_pin_delay) is taken out again, and
+# its loads join its driver's net. The change is judged on the pins that
+# the branch had, since its node may be the buffer itself.
+proc clock_unbuffer {node} {
+  set pending [list $node]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    if {[string match clock_delay* $item] || [string match clock_pin_delay* $item]} {
+      set cell [get_cells $item]
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        lappend loads [get_full_name $pin]
+      }
+      set detail [list [get_property $cell ref_name] [clock_location $item] $loads [clock_branch_pins $node]]
+      clock_remove $item
+      return [list unbuffer $item $detail]
+    }
+    lappend pending {*}[clock_node_children $item]
+  }
+  return ""
+}
+
+proc clock_pins_cost {pins} {
+  set cost 0.0
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set arrival [dict get $::clock_arrivals $pin]
+    set cost [expr {$cost + max(0.0, $arrival - $::clock_window_high) + max(0.0, $::clock_window_low - $arrival)}]
+    if {$low eq "" || $arrival < $low} { set low $arrival }
+    if {$high eq "" || $arrival > $high} { set high $arrival }
+  }
+  return [list $cost $low $high]
+}
+
+# the register pins that a change acts on
+proc clock_change_pins {change} {
+  switch [lindex $change 0] {
+    pin { return [list [lindex $change 1]] }
+    unbuffer { return [lindex $change 2 3] }
+    default { return [clock_branch_pins [lindex $change 1]] }
+  }
+}
+
 proc clock_undo {change} {
   lassign $change kind node detail
   switch $kind {
+    unbuffer {
+      lassign $detail master location loads
+      insert_buffer -buffer_cell $master -load_pins $loads -location $location \
+        -buffer_name clock_delay -net_name clock_delay
+    }
     size {
       replace_cell [get_cells $node] $detail
     }
@@ -288,14 +344,20 @@ proc clock_undo {change} {
 # back leaves the routes and parasitics exactly as they were.
 proc clock_trial_begin {} {
   if {[llength [info commands clock_trial_open]]} {
+    if {$::clock_balance_parasitics eq "extracted"} { clock_extracted_save }
     clock_trial_open
     return 1
   }
   return 0
 }
 
+# A trial taken back restores the router's own parasitics, so the
+# extracted ones of the round's start are read again.
 proc clock_trial_end {trial how} {
-  if {$trial} { clock_trial_close $how }
+  if {$trial} {
+    clock_trial_close $how
+    if {$how eq "undo" && $::clock_balance_parasitics eq "extracted"} { clock_extracted_restore }
+  }
 }
 
 proc clock_pin_cost {pin} {
@@ -321,6 +383,43 @@ proc clock_routed_edits {} {
     [list -ext_model_file $::routed_rc_rules]]
 }
 
+# The kit's extractor (OpenROAD's OpenRCX), which the clock report and
+# sign-off read, times the routed tree otherwise than the router's own
+# extraction: about a fifth less wire capacitance, unevenly from branch to
+# branch, so that a tree balanced on the router's figures can come out wider
+# in the clock report. In the mode 'extracted' the router places and routes
+# each round's edits as in 'routed', and then OpenRCX extracts the slow
+# corner from a DEF of the session, with the rules and script of the
+# hand-off views, and its parasitics are read back, so that every round is
+# judged on the arrivals that the clock report sees.
+proc clock_extracted_parasitics {} {
+  clock_routed_edits
+  set dir $::build/clock_extracted
+  file mkdir $dir
+  write_def $dir/balance.def
+  set corner $::clock_extracted_corner
+  set spef $dir/${::top}_$corner.spef
+  file delete -force $spef
+  if {[catch {exec env VIEW_DEF=$dir/balance.def VIEW_CORNER=$corner VIEW_DIR=$dir \
+      openroad -exit -no_splash -threads $::threads flow/view_spef.tcl >& $dir/extract.log} message]} {
+    error "the extraction for the clock balance failed, see $dir/extract.log: $message"
+  }
+  if {![file exists $spef]} { error "the extraction for the clock balance wrote no $spef" }
+  read_spef -corner $::slow_corner $spef
+  incr ::clock_extractions
+}
+
+# the parasitics at the start of a round, read again when the round is
+# taken back as a whole
+proc clock_extracted_save {} {
+  set dir $::build/clock_extracted
+  file copy -force $dir/${::top}_$::clock_extracted_corner.spef $dir/round_start.spef
+}
+
+proc clock_extracted_restore {} {
+  read_spef -corner $::slow_corner $::build/clock_extracted/round_start.spef
+}
+
 proc clock_parasitics {} {
   switch $::clock_balance_parasitics {
     global_routing {
@@ -330,6 +429,9 @@ proc clock_parasitics {} {
     }
     routed {
       clock_routed_edits
+    }
+    extracted {
+      clock_extracted_parasitics
     }
     placement {
       estimate_parasitics -placement
@@ -399,6 +501,27 @@ proc clock_balance_srams {out} {
   }
 }
 
+# the late branches' delay buffers of an earlier balance, one branch of
+# each parent, and each buffer in front of a single clock pin, since the
+# pin that takes its place on the parent's net loads it about as much as
+# the buffer's input did
+proc clock_unbuffer_changes {} {
+  set changes {}
+  set parents [dict create]
+  foreach node [lsort -command clock_later_first [clock_branches late $::clock_window_high]] {
+    set parent [dict get $::clock_parent $node]
+    set single [string match clock_pin_delay* $node]
+    if {!$single && [dict exists $parents $parent]} continue
+    set cost [clock_cost $node]
+    set change [clock_unbuffer $node]
+    if {$change ne ""} {
+      lappend changes [list $change $cost]
+      if {!$single} { dict set parents $parent 1 }
+    }
+  }
+  return $changes
+}
+
 proc clock_balance {log} {
   set out [open $log w]
   if {$::clock_balance_parasitics eq "global_routing"} {
@@ -413,6 +536,10 @@ proc clock_balance {log} {
     # the first call opens the router's session of edits and extracts
     set ::clock_routed_violations ""
     clock_routed_edits
+  } elseif {$::clock_balance_parasitics eq "extracted"} {
+    set ::clock_routed_violations ""
+    set ::clock_extractions 0
+    clock_extracted_parasitics
   }
   clock_node_walk
   clock_node_arrivals
@@ -429,53 +556,64 @@ proc clock_balance {log} {
     set total [clock_total_cost]
     set trial [clock_trial_begin]
 
-    # Every late branch is sized up or lifted and every early one delayed,
-    # one branch of each parent a round, since a change moves the branches
-    # beside it too.
+    # Where the late side still carries delay buffers of an earlier
+    # balance, a round only takes those out, so that no other change of the
+    # round hides their effect; a round of them that is taken back ends
+    # them.
     set changes {}
-    set parents [dict create]
-    foreach node [lsort -command clock_later_first [clock_branches late $::clock_window_high]] {
-      set parent [dict get $::clock_parent $node]
-      if {[dict exists $parents $parent]} continue
-      set change [clock_size $node]
-      if {$change ne ""} {
-        lappend changes [list $change [clock_cost $node]]
-        dict set parents $parent 1
-        continue
-      }
-      set inside [clock_size_within $node]
-      if {[llength $inside]} {
-        foreach change $inside {
-          lappend changes [list $change [clock_cost [lindex $change 1]]]
+    set unbuffer_round 0
+    if {$::clock_unbuffer_late} {
+      set changes [clock_unbuffer_changes]
+      set unbuffer_round [llength $changes]
+    }
+    if {!$unbuffer_round} {
+      # Every late branch is sized up or lifted and every early one delayed,
+      # one branch of each parent a round, since a change moves the branches
+      # beside it too.
+      set parents [dict create]
+      foreach node [lsort -command clock_later_first [clock_branches late $::clock_window_high]] {
+        set parent [dict get $::clock_parent $node]
+        if {[dict exists $parents $parent]} continue
+        set change [clock_size $node]
+        if {$change ne ""} {
+          lappend changes [list $change [clock_cost $node]]
+          dict set parents $parent 1
+          continue
         }
-        dict set parents $parent 1
-        continue
+        set inside [clock_size_within $node]
+        if {[llength $inside]} {
+          foreach change $inside {
+            lappend changes [list $change [clock_cost [lindex $change 1]]]
+          }
+          dict set parents $parent 1
+          continue
+        }
+        set change [clock_lift $node]
+        if {$change ne ""} {
+          lappend changes [list $change [clock_cost $node]]
+          dict set parents $parent 1
+        }
       }
-      set change [clock_lift $node]
-      if {$change ne ""} {
-        lappend changes [list $change [clock_cost $node]]
+      foreach node [lsort -command clock_earlier_first [clock_branches early $::clock_window_low]] {
+        set parent [dict get $::clock_parent $node]
+        if {[dict exists $parents $parent]} continue
+        lappend changes [list [clock_delay $node] [clock_cost $node]]
         dict set parents $parent 1
       }
-    }
-    foreach node [lsort -command clock_earlier_first [clock_branches early $::clock_window_low]] {
-      set parent [dict get $::clock_parent $node]
-      if {[dict exists $parents $parent]} continue
-      lappend changes [list [clock_delay $node] [clock_cost $node]]
-      dict set parents $parent 1
-    }
 
-    # Early registers that share their driver with others in the window get
-    # a buffer of their own in front of the clock pin.
-    set covered [dict create]
-    foreach item $changes {
-      foreach pin [clock_branch_pins [lindex $item 0 1]] { dict set covered $pin 1 }
-    }
-    dict for {pin arrival} $::clock_arrivals {
-      if {$arrival >= $::clock_window_low || [dict exists $covered $pin]} continue
-      set buffer [insert_buffer -buffer_cell $::clock_lift_cell -load_pins [list $pin] \
-        -location [clock_location [get_full_name [get_cells -of_objects [get_pins $pin]]]] \
-        -buffer_name clock_pin_delay -net_name clock_pin_delay]
-      lappend changes [list [list pin $pin [$buffer getName]] [clock_pin_cost $pin]]
+      # Early registers that share their driver with others in the window get
+      # a buffer of their own in front of the clock pin.
+      set covered [dict create]
+      foreach item $changes {
+        foreach pin [clock_change_pins [lindex $item 0]] { dict set covered $pin 1 }
+      }
+      dict for {pin arrival} $::clock_arrivals {
+        if {$arrival >= $::clock_window_low || [dict exists $covered $pin]} continue
+        set buffer [insert_buffer -buffer_cell $::clock_lift_cell -load_pins [list $pin] \
+          -location [clock_location [get_full_name [get_cells -of_objects [get_pins $pin]]]] \
+          -buffer_name clock_pin_delay -net_name clock_pin_delay]
+        lappend changes [list [list pin $pin [$buffer getName]] [clock_pin_cost $pin]]
+      }
     }
     if {![llength $changes]} {
       clock_trial_end $trial keep
@@ -491,10 +629,10 @@ proc clock_balance {log} {
     set undone 0
     foreach item $changes {
       lassign $item change before
-      if {[lindex $change 0] eq "pin"} {
-        set after [clock_pin_cost [lindex $change 1]]
-      } else {
-        set after [clock_cost [lindex $change 1]]
+      switch [lindex $change 0] {
+        pin { set after [clock_pin_cost [lindex $change 1]] }
+        unbuffer { set after [clock_pins_cost [clock_change_pins $change]] }
+        default { set after [clock_cost [lindex $change 1]] }
       }
       if {[clock_better $before $after]} {
         lappend kept $change
@@ -506,11 +644,11 @@ proc clock_balance {log} {
     clock_parasitics
     clock_node_walk
     clock_node_arrivals
-    set counts [dict create size 0 lift 0 delay 0 pin 0]
+    set counts [dict create size 0 lift 0 delay 0 pin 0 unbuffer 0]
     foreach change $kept {
       dict incr counts [lindex $change 0]
     }
-    puts $out "  kept: [dict get $counts size] sized up, [dict get $counts lift] lifted, [dict get $counts delay] delayed, [dict get $counts pin] pins delayed; $undone taken back"
+    puts $out "  kept: [dict get $counts size] sized up, [dict get $counts lift] lifted, [dict get $counts delay] delayed, [dict get $counts pin] pins delayed, [dict get $counts unbuffer] delay buffers taken out; $undone taken back"
 
     # The round stands if the spread fell, or if less time lies outside the
     # window and the spread grew by no more than the allowance, which the
@@ -525,11 +663,7 @@ proc clock_balance {log} {
       set culprits {}
       if {$new_total < $total && $retry < $::clock_balance_retries} {
         foreach change $kept {
-          if {[lindex $change 0] eq "pin"} {
-            set pins [list [lindex $change 1]]
-          } else {
-            set pins [clock_branch_pins [lindex $change 1]]
-          }
+          set pins [clock_change_pins $change]
           if {[lsearch -exact $pins $::clock_earliest] >= 0 || [lsearch -exact $pins $::clock_latest] >= 0} {
             lappend culprits $change
           }
@@ -562,18 +696,24 @@ proc clock_balance {log} {
       puts $out [format "  spread %.4f, %d changes at the extremes taken back" [expr {$new_high - $new_low}] [llength $culprits]]
     }
     clock_trial_end $trial keep
-    if {![llength $kept]} break
+    if {![llength $kept]} {
+      if {!$unbuffer_round} break
+      set ::clock_unbuffer_late 0
+    }
   }
   clock_balance_srams $out
   lassign [clock_register_spread] mean low high
   puts $out [format "end: mean %.4f, from %.4f to %.4f, spread %.4f" $mean $low $high [expr {$high - $low}]]
   puts $out "  earliest $::clock_earliest"
   puts $out "  latest $::clock_latest"
-  if {$::clock_balance_parasitics eq "routed"} {
+  if {$::clock_balance_parasitics in {routed extracted}} {
     puts $out "router violations after the last edits: $::clock_routed_violations"
   }
+  if {$::clock_balance_parasitics eq "extracted"} {
+    puts $out "extractions: $::clock_extractions"
+  }
   close $out
-  if {$::clock_balance_parasitics in {global_routing routed}} {
+  if {$::clock_balance_parasitics in {global_routing routed extracted}} {
     global_route -end_incremental -allow_congestion
   }
 }

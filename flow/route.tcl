@@ -33,6 +33,17 @@ run_hook clock_trial
 clock_balance $build/reports/$stage.balance.rpt
 report_clock_arrivals $build/reports/$stage.balanced.clock.rpt
 
+# and on the kit's extraction of the slow corner, which the clock report
+# reads
+set clock_balance_parasitics extracted
+set clock_balance_rounds $clock_extracted_rounds
+set clock_late_margin $clock_extracted_late_margin
+set clock_early_margin $clock_extracted_early_margin
+set clock_spread_allowance $clock_extracted_spread_allowance
+set clock_unbuffer_late 1
+clock_balance $build/reports/$stage.balance_extracted.rpt
+report_clock_arrivals $build/reports/$stage.extracted.clock.rpt
+
 run_hook post_route
 
 # fill, then the checks of the finished layout

@@ -127,6 +127,18 @@ set clock_sram_rounds 3
 set clock_routed_rounds 10
 set clock_routed_late_margin 0.08
 set clock_routed_early_margin 0.06
+# Then the balance once more on the routes, judged on the slow corner's
+# parasitics from the kit's extractor, which the clock report reads (mode
+# extracted in flow/clock_balance.tcl). Its window is the same on both
+# sides, since it needs no allowance for another extractor. A round stands
+# only if the spread does not grow, and a late branch first loses a delay
+# buffer that an earlier balance put in.
+set clock_extracted_rounds 5
+set clock_extracted_late_margin 0.12
+set clock_extracted_early_margin 0.12
+set clock_extracted_spread_allowance 0.0
+set clock_extracted_corner ss_100C_1v60
+set clock_unbuffer_late 0
 # global_routing or placement in the tree stage; the route stage sets routed
 set clock_balance_parasitics global_routing
 # a lifted branch's own buffer drives a single pin, so it starts at the
