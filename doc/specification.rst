@@ -803,6 +803,15 @@ to 0.1 ns, branch by branch, and the latest branches come out about 0.03 ns
 later against the mean in the kit's extractor than in the router's. The
 early side is the narrower since release 1.3, because the latest branch
 cannot be brought earlier and the spread is closed from the early side.
+Since release 1.3.1 the route stage then balances once more on the slow
+corner's parasitics from the kit's extractor (OpenRCX), which the clock
+report and sign-off read: each round's edits are placed and routed by the
+router, extracted from a DEF of the session and read back before the round
+is judged, on a window of 0.12 ns on both sides of the mean, and a round
+stands only if the spread does not grow. Where late branches still carry
+delay buffers that an earlier balance put in on the estimates of its
+time, a round only takes those out, and the other changes follow once no
+such round keeps anything.
 
 The builder misjudges the delay behind each clock gate, so with the 329
 gates whole gated branches come out early or late in their own direction.
@@ -810,10 +819,13 @@ The latest are the outer SISO's window rows, whose 48 registers a row lie
 along 1,000 um of the east edge behind three buffer levels. With the
 balance on the routes, the register spread at ss_100C_1v60 was within the
 0.3 ns target by 0.006 ns in release 1.2 with the 81 spare flops among the
-registers (record Spare cells and a metal-only ECO). In release 1.3 it is
+registers (record Spare cells and a metal-only ECO). In release 1.3 it was
 0.306 ns, 0.006 ns over the target, with the latest register
 (``u_outer_siso.g_store[0].row1[24]``) 0.180 ns after the mean and the
-earliest 0.126 ns before it (record Contacts on spare outputs);
+earliest 0.126 ns before it (record Contacts on spare outputs): that
+register sat behind a delay buffer of the tree stage's balance that came
+out late on the routes. With the balance on the kit's extraction the
+spread is 0.272 ns (record Clock balance on the kit's extraction);
 release 1.1, without the
 balance on the routes, missed the target there (0.456 ns) and the SRAM pin
 limit (0.256 ns).
