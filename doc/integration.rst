@@ -128,12 +128,13 @@ edges, as the static IR analysis assumes.
 Figure                                     Base          ECO
 =========================================  ============  ============
 static IR drop per rail, limit 3%          0.39%         0.39%
-power on the workload, limit 128 mW        122.9 mW      122.8 mW
+power on the workload, limit 128 mW        122.7 mW      122.6 mW
 =========================================  ============  ============
 
 The figures are from the whole sign-off runs on the release layouts
-(Release run 1.3), routed DEF sha256 ``59a0a5ea...`` (base) and
-``dfaa8296...`` (ECO). Release 1.2 drew 122.1 mW in both revisions,
+(Release run 1.3.1), routed DEF sha256 ``eb04eefd...`` (base) and
+``154ae5fb...`` (ECO). Release 1.3 drew 122.9 mW and 122.8 mW, release 1.2
+122.1 mW in both revisions,
 release 1.1.1 119.5 mW and 119.4 mW, before the spare cells, release 1.0
 151.2 mW and 151.0 mW.
 
@@ -165,19 +166,20 @@ Corner          Mean (ns)  Registers,        Farthest SRAM   Model tree path,
                            earliest and      pin from the    min and max (ns)
                            latest (ns)       mean (ns)
 ==============  =========  ================  ==============  ================
-ss_100C_1v60    4.341      4.215, 4.521      +0.132          4.059, 4.365
-tt_025C_1v80    2.404      2.309, 2.499      +0.085          2.224, 2.415
-ff_n40C_1v95    1.600      1.526, 1.676      +0.063          1.471, 1.620
+ss_100C_1v60    4.336      4.221, 4.494      +0.136          4.065, 4.337
+tt_025C_1v80    2.402      2.309, 2.492      +0.088          2.224, 2.408
+ff_n40C_1v95    1.599      1.526, 1.676      +0.065          1.471, 1.620
 ==============  =========  ================  ==============  ================
 
 The first three columns are the base revision's clock report in the
-release run (Release run 1.3), on the hand-off SPEF files, with the 81
+release run (Release run 1.3.1), on the hand-off SPEF files, with the 81
 spare flops among the registers. The ECO revision's report differs by at
-most 1 ps. The model tree paths are the first entries of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the base
-set's timing models. At ss_100C_1v60 the registers spread over 0.306 ns,
-0.006 ns more than the block's own target of 0.3 ns, and the farthest SRAM
-pin (``u_ext3.u_macro/clk1``) lies 0.132 ns from the mean, within its target
+most 1 ps. The model tree paths are the first entries of the rising
+(``cell_rise``) tables of ``min_clock_tree_path`` and
+``max_clock_tree_path`` in the base set's timing models. At ss_100C_1v60
+the registers spread over 0.272 ns, within the block's own target of
+0.3 ns (release 1.3: 0.306 ns, over it), and the farthest SRAM pin
+(``u_ext3.u_macro/clk1``) lies 0.136 ns from the mean, within its target
 of 0.2 ns.
 
 Port timing
@@ -216,14 +218,14 @@ Slack in the block (ns)                    Base            ECO
 setup, func, ss_100C_1v60                  +0.312          +0.312
 hold, func, ff_n40C_1v95                   +0.039          +0.039
 setup, shift, ss_100C_1v60                 +17.53          +17.53
-worst port margin of the timing models,    +2.964          +2.964
+worst port margin of the timing models,    +2.992          +2.993
 setup, func, ss_100C_1v60
 worst port margin of the timing models,    +0.080          +0.080
 hold, func, ff_n40C_1v95
 =========================================  ==============  ==============
 
 The slacks are from the whole sign-off runs on the release layouts (Release
-run 1.3), and the port margins from the release run's hand-off checks of
+run 1.3.1), and the port margins from the release run's hand-off checks of
 both sets, all at ``scan_in``. The margins are low by up to the clock tree's spread
 (`Hand-off check`_).
 
@@ -301,13 +303,13 @@ macros, clock tree, cells and their
 places, fill, met5 and via4
 cells added, removed, moved, resized       0, 0, 0, 0                   ECO stage of the release
                                                                         run, ECO sign-off
-contacts (li1 to met1)                     all 288,949 of the base in   ECO stage and ECO sign-off
+contacts (li1 to met1)                     all 288,695 of the base in   ECO stage and ECO sign-off
                                            place, none new              (frozen li1 and mcon)
-nets with new wiring                       127 of 79,453, no other      ECO stage and ECO sign-off
+nets with new wiring                       127 of 79,326, no other      ECO stage and ECO sign-off
                                            wire touched
 GDS layers that differ (masks of the       met1, via, met2, via2,       ``make eco-mask-layers``
 respin)                                    met3, via3, met4
-extrinsic register to page write           +3.054 ns in the ECO         ECO stage
+extrinsic register to page write           +3.046 ns in the ECO         ECO stage
 register, setup slack at ss                stage's report (+8.906 ns
                                            in the base)
 other slack of the block, latency,         unchanged                    ECO sign-off, route and ECO
@@ -342,9 +344,9 @@ recursion-equivalence`` writes it into the set of the build folder.
 Revision   Verdict                    Run
 =========  =========================  ==========================================
 base       ``RECURSION EQUIVALENT``   hand-off check of the base set in the
-                                      release run of 1.3 (``59a0a5ea...``)
+                                      release run of 1.3.1 (``eb04eefd...``)
 ECO        ``RECURSION EQUIVALENT``   hand-off check of the ECO set in the
-                                      release run of 1.3 (``dfaa8296...``)
+                                      release run of 1.3.1 (``154ae5fb...``)
 =========  =========================  ==========================================
 
 Hand-off check

@@ -2,6 +2,123 @@
 Release notes
 =============
 
+Release 1.3.1
+=============
+
+Release 1.3.1 of ``tdec`` is commit 4a665f3 (tag ``release-1.3.1``). It is
+release 1.3 with the route stage's clock balance judged on the parasitics
+that the clock report and sign-off read, which brings the register clock
+spread at ss_100C_1v60 from 0.306 ns to 0.272 ns, within its target of
+0.3 ns. The function, the latency of 15,193 cycles, the constraints, the
+outline, the macros, the pins, the spare cells' types, counts and places,
+the contacts on spare outputs, the ECO revision's change and the locked
+limits are those of release 1.3. Release 1.3 (f2f2f77) stays at its own
+commit and was not built again for this release; its base layout differs
+from 1.3.1's in the clock tree, so base wafers of 1.3 take the ECO of 1.3
+and base wafers of 1.3.1 the ECO of 1.3.1.
+
+Both revisions are signed off: the whole sign-off of each on the release
+layouts gives SIGNOFF PASS with the locked limits, the power goal
+included, and no pending row. The ECO revision's frozen check passes with
+li1 and mcon frozen beside base_layers, clock_tree, pins, pin_order,
+outline, ports, met5 and via4, with 0 cells added and 0 moved, and its
+respin is met1 to met4 and via to via3, seven masks. All 16 steps of
+``make signoff`` pass, the clock reports of both revisions included.
+
+What changed from 1.3
+---------------------
+
+* Clock balance on the kit's extraction. After the balance on the
+  router's own extraction, the route stage balances the routed tree once
+  more on the slow corner's parasitics from OpenRCX, which the clock
+  report and sign-off read: the router places and routes each round's
+  edits, OpenRCX extracts a DEF of the session, and the round is judged on
+  those arrivals (specification, Clock tree). Late branches first lose
+  delay buffers that the earlier balances had put in on the estimates of
+  their time: 128 such buffers came out in four rounds, and a fifth sized
+  up three buffers and delayed one branch (record Clock balance on the
+  kit's extraction).
+* As a result the base has 128 fewer clock buffers; cells, contacts (254
+  fewer, 288,695) and wiring change only around them. The ECO revision is
+  made from the new base as in 1.3.
+
+Layouts
+-------
+
+==========  ==========================  ==========================  ===========
+Revision    Routed DEF sha256           Routed netlist sha256       Sign-off
+==========  ==========================  ==========================  ===========
+base        ``eb04eefd...``             ``3ad33411...``             SIGNOFF PASS
+ECO         ``154ae5fb...``             ``2acf7e1a...``             SIGNOFF PASS
+==========  ==========================  ==========================  ===========
+
+The working build of the same commit gave the same routed DEFs and
+netlists as the release run.
+
+=====================================  ==============  ==============
+Figure                                 1.3             1.3.1
+=====================================  ==============  ==============
+register clock spread at ss            0.306 ns        0.272 ns
+register clock spread at tt / ff       0.190 / 0.149   0.183 / 0.149
+                                       ns              ns
+power, base / ECO                      122.9 / 122.8   122.7 / 122.6
+                                       mW              mW
+clock tree power (base)                18.0 mW         17.8 mW
+setup slack at ss_100C_1v60            +0.312 ns       +0.312 ns
+hold slack (ff_n40C_1v95)              +0.039 ns       +0.039 ns
+ECO: cells added / moved               0 / 0           0 / 0
+ECO: contacts added / moved            0 / 0           0 / 0
+ECO: masks of the respin               7 (met1 to      7 (met1 to
+                                       met4)           met4)
+ECO: extrinsic to page write, setup    +3.054 ns       +3.046 ns
+at ss
+=====================================  ==============  ==============
+
+Misses and open items
+---------------------
+
+The release run took 1 h 35 min, and all 16 of its steps passed. The
+sign-off command gave its ``lock`` check as not applicable in the release
+clone, which lies outside the project's folder.
+
+* The balance on the kit's extraction times only the slow corner; the tt
+  and ff spreads (0.183 and 0.149 ns) come out of it unaimed, with room to
+  spare. Each of its rounds extracts the whole layout once or more (11
+  extractions in this release, under a minute each); the route stage took
+  13 minutes in the release run.
+* The hold slack at ff_n40C_1v95 stays at +0.039 ns, as in 1.3, from a
+  spare flop's output into the equalizer's ring.
+* The ECO revision's extrinsic-to-page-write paths keep +3.046 ns of setup
+  slack at ss_100C_1v60, below the 4 ns of the plan.
+* Carried from 1.3: the tie nets that lose pins in the ECO revision are
+  routed again with their remaining contacts held; one spare
+  (``spare_g011_o21ai_1_7``) is left out of the ECO because its input
+  contacts lie 0.12 um apart; antennas on the changed nets are bridged
+  after the route session. Carried from 1.2: mutant survivors 4, 10, 93,
+  98 and 108 judged by reading only; RTL compare points on random cycles;
+  test-mode paths not proved; cells 63,456 against the estimate of 38,000;
+  typical-only SRAM timing and power; DRC without density and with SRAM
+  black boxes; glitch power left out of the power figure.
+
+Run and not run
+---------------
+
+Run at the release commit: the release run above, and ``.ci/run`` from a
+clean clone with an empty ``HOME`` (``make ci``: 7 passed, 0 failed,
+558 s). Run on the working build of the same commit, whose routed DEFs
+and netlists equal the release run's: ``make eco-mask-layers-demo`` (exit
+1 on a GDS with one cell moved and on one with one contact moved, as
+required), the ECO fault check (both scalers EQUIVALENT, the faulty copy
+NOT-EQUIVALENT at ``scaled[0]``, and the whole faulty netlist
+INCONCLUSIVE after 801 s, so not passed), and the recursion fault check
+(the RTL proof finds the changed operand in ``tdec_inner_acs`` and the
+check fails; the netlist proof on it ended INCONCLUSIVE after 828 s). The
+sign-off record in ``runs/signoff.csv`` holds release 1.3's figures, and
+the release run's lie within its 2% (record check passed). Not run: a
+metal-only ECO on base wafers of another process lot, any timing of the
+block inside a chip, a gate-level simulation with back-annotated delays, a
+current-density check, and any measurement of silicon.
+
 Release 1.3
 ===========
 

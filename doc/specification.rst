@@ -923,7 +923,9 @@ clock tree and about 0.4 mW in the spare flops: 122.1 mW in both revisions
 (record Release run 1.2). Release 1.3 draws 122.9 mW in the base revision
 and 122.8 mW in the ECO revision, 0.9 mW more in the clock tree, which the
 narrower early window of the balance delays further (record Release run
-1.3). The plan's further means (the equalizer's rings as
+1.3). Release 1.3.1 draws 122.7 mW and 122.6 mW, with the clock tree at
+17.8 mW, after the balance on the kit's extraction took out 128 delay
+buffers (record Release run 1.3.1). The plan's further means (the equalizer's rings as
 rows, the buffering below the gates, the SRAM ports' clocks in idle cycles)
 were not needed. The SRAMs' clock pins draw the same energy for every edge
 whether a port is selected or not, so their selects alone would have saved

@@ -19,13 +19,32 @@ spare cells and the metal-only ECO revision (routed DEF sha256
 ``90eb4066...``, ECO ``c9d6c62f...``). The seventh, the layout of release
 1.3, is built by ``make`` at commit f2f2f77, with a contact on every spare
 output and the ECO revision on the base's contacts (routed DEF sha256
-``59a0a5ea...``, ECO ``dfaa8296...``). The flow
+``59a0a5ea...``, ECO ``dfaa8296...``). The eighth, the layout of release
+1.3.1, is built by ``make`` at commit 4a665f3, with the route stage's clock
+balance on the kit's extraction (routed DEF sha256 ``eb04eefd...``, ECO
+``154ae5fb...``). The flow
 rebuilds byte-identical results from the same commit, so the stage reports of any build folder made from it hold these
 figures. Setup slack is at ss_100C_1v60 and hold slack the worst of the
 three corners, both in mode ``func``.
 
 Table of runs
 -------------
+
+Release 1.3.1 layout, commit 4a665f3:
+
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+Run             Parasitics         WNS (ns)  TNS (ns)    Hold      Overflow   DRC    Area (mm2)  Record
+                                                         (ns)      (tracks)
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+route           router's, kit max  0.182     0.000       0.065     \-         0      2.333       22
+views           OpenRCX            0.313     0.000       0.039     \-         \-     \-          23
+sign-off        sign-off's own     0.3124    0.000       0.0392    \-         0      2.305       23
+ECO sign-off    sign-off's own     0.3124    0.000       0.0392    \-         0      2.305       23
+==============  =================  ========  ==========  ========  =========  =====  ==========  ========
+
+The stages up to the global route equal those of release 1.3. The route
+stage balances the clock tree once more on OpenRCX's slow corner and takes
+out 128 delay buffers of the earlier balances.
 
 Release 1.3 layout, commit f2f2f77:
 
@@ -229,6 +248,12 @@ Record                  Content
                         faults on the way, the clock balance trials
 21-release-1.3          release 1.3: ``make signoff`` from a fresh clone,
                         both whole sign-off runs and the project's checks
+22-clock-extracted      the cause of release 1.3's clock spread and the
+                        route stage's balance on the kit's extraction, with
+                        the variants tried
+23-release-1.3.1        release 1.3.1: ``make signoff`` from a fresh
+                        clone, both whole sign-off runs and the project's
+                        checks, the fault runs
 ======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from
@@ -237,7 +262,8 @@ the pictures of the route and placement stages.
 Open misses
 -----------
 
-On the release 1.3 layouts, one: the clock report's register spread at
-ss_100C_1v60 is 0.306 ns in both revisions, 0.006 ns over its target of
-0.3 ns. Both whole sign-offs give SIGNOFF PASS with no pending row. The
-open weaknesses are listed in the release notes (``doc/release.rst``).
+On the release 1.3.1 layouts, none: both whole sign-offs give SIGNOFF
+PASS with no pending row, and the project's checks pass, the clock report
+included (0.272 ns of register spread at ss_100C_1v60). The release 1.3
+layouts missed that spread (0.306 ns). The open weaknesses are listed in
+the release notes (``doc/release.rst``).

@@ -18,22 +18,26 @@ contacts.
 
 ## Targets and results
 
-Release 1.3 is commit f2f2f77 (tag `release-1.3`). It is release 1.2
-(commit 51876a9, tag `release-1.2`) with a contact on each of the 1,295
-open spare outputs of the base revision and the ECO revision rebuilt so
-that it keeps every contact of the base: no cell and no contact is added
-or moved, and only met1 to met4 and via to via3 differ, seven masks. The
-function, latency, constraints, outline, macros, pins and spare cells are
-those of release 1.2. The figures below are from the release run of 1.3:
-`make signoff` once, from a fresh clone with an empty build folder, which
-rebuilt both revisions to GDS, ran the whole sign-off of each and the
-project's own checks (record Release run 1.3 in `runs/`). "Sign-off" is
+Release 1.3.1 is commit 4a665f3 (tag `release-1.3.1`). It is release 1.3
+(commit f2f2f77, tag `release-1.3`) with the route stage's clock balance
+judged on the parasitics that the clock report and sign-off read, which
+brings the register clock spread at ss_100C_1v60 within its target. Like
+release 1.3, the base revision carries a contact on each of the open spare
+outputs, and the ECO revision keeps every contact of the base: no cell and
+no contact is added or moved, and only met1 to met4 and via to via3
+differ, seven masks. The function, latency, constraints, outline, macros,
+pins and spare cells are those of release 1.2 (commit 51876a9). The
+figures below are from the release run of 1.3.1: `make signoff` once, from
+a fresh clone with an empty build folder, which rebuilt both revisions to
+GDS, ran the whole sign-off of each and the project's own checks (record
+Release run 1.3.1 in `runs/`). "Sign-off" is
 the base revision's whole `signoff run signoff/tdec.toml`, and "ECO
 sign-off" the ECO revision's.
 
 | Target | Limit | Base | ECO | Run |
 |---|---|---|---|---|
-| Power on the workload (estimate, typical-only SRAM model), release 1.3 | <= 128 mW | 122.9 mW | 122.8 mW | sign-off |
+| Power on the workload (estimate, typical-only SRAM model), release 1.3.1 | <= 128 mW | 122.7 mW | 122.6 mW | sign-off |
+| Power on the workload, release 1.3 | | 122.9 mW | 122.8 mW | sign-off of release 1.3 |
 | Power on the workload, release 1.2 | | 122.1 mW | 122.1 mW | sign-off of release 1.2 |
 | Setup slack, `clk` 11.61 ns (func), ss_100C_1v60 | >= 0 ns | +0.312 ns | +0.312 ns | sign-off |
 | Hold slack, every mode and corner | >= 0 ns | +0.039 ns (ff_n40C_1v95) | +0.039 ns (ff_n40C_1v95) | sign-off |
@@ -45,37 +49,40 @@ sign-off" the ECO revision's.
 | Spare cells: 81 grid groups of 16 and a cluster of 177 at the extrinsic registers, in their places of release 1.2 | | 1,473 cells, 10,791 um2 | 98 taken (82 for the scaler, 16 output buffers) | place and ECO stages |
 | Contacts on spare outputs (`L1M1_PR_C`, inner met1 tracks, each inside its pin) | every open spare output | 1,295 | 98 of them on the scaler's nets | global route and route stages, `make pad-check-demo` |
 | Die, outline limit of the specification, held from release 1.0 with its macros and pins | <= 3,333,000 um2 | 2,307.36 x 1,444.32 um, 3,332,566 um2 | same | sign-off, `make check-floorplan` |
-| Register clock spread (project's clock report) | <= 0.3 ns | 0.306 ns at ss (missed), 0.190 tt, 0.149 ff | 0.306 ns at ss (missed), 0.190 tt, 0.149 ff | `make clock-report` |
-| SRAM clock pins against mean register arrival | within 0.2 ns | 0.132 ns at ss, 0.085 tt, 0.063 ff | 0.131 ns at ss, 0.085 tt, 0.063 ff | `make clock-report` |
+| Register clock spread (project's clock report) | <= 0.3 ns | 0.272 ns at ss, 0.183 tt, 0.149 ff (release 1.3: 0.306 at ss, missed) | 0.273 ns at ss, 0.183 tt, 0.149 ff | `make clock-report` |
+| SRAM clock pins against mean register arrival | within 0.2 ns | 0.136 ns at ss, 0.088 tt, 0.065 ff | 0.136 ns at ss, 0.088 tt, 0.065 ff | `make clock-report` |
 | DRC, LVS, antennas, router check | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
 | Line and branch coverage | >= 90% | 99.2%, 97.7% | 98.9%, 97.3% | sign-off |
-| Mutants caught (all modules / control) | 85% / 70% | 93% / 85% | 93% / 85% | sign-off |
+| Mutants caught (all modules / control) | 85% / 70% | 93% / 85% | 97% / 85% | sign-off |
 | Recursions equal to the frozen RTL (RTL and routed netlist) | proved | RECURSION EQUIVALENT | RECURSION EQUIVALENT | `make views`, `make eco` |
 | ECO: cells added / moved (goals; the requirements allow 150 / 400) | 0 / 0 | | 0 / 0; 127 nets routed again (225 rerouted in sign-off's count, with the 98 merged pad nets) | ECO stage, ECO sign-off |
-| ECO: contacts added / moved against the base | 0 / 0 | 288,949 | 0 / 0, all 288,949 in the base's places | ECO stage, ECO sign-off (frozen li1 and mcon) |
+| ECO: contacts added / moved against the base | 0 / 0 | 288,695 | 0 / 0, all 288,695 in the base's places | ECO stage, ECO sign-off (frozen li1 and mcon) |
 | ECO: clock tree, macros, pins, outline, base layers, li1, mcon, met5, via4 | unchanged | | unchanged | ECO sign-off (frozen) |
 | ECO: masks of the respin | met1 to met4, via to via3 | | met1, via, met2, via2, met3, via3, met4 (seven); release 1.2 also needed mcon (eight) | `make eco-mask-layers` |
-| ECO: extrinsic register to page write, setup at ss | >= 0 ns | +8.906 ns | +3.054 ns (release 1.2: +1.998 ns) | ECO stage |
+| ECO: extrinsic register to page write, setup at ss | >= 0 ns | +8.906 ns | +3.046 ns (release 1.3: +3.054 ns, release 1.2: +1.998 ns) | ECO stage |
 
 Paths that touch the SRAMs are timed on their typical-only Liberty with a
 10% derate, so those slacks, the power and the IR drop are estimates.
 
 ## Status
 
-Both revisions of release 1.3 are signed off: the whole sign-off of each
+Both revisions of release 1.3.1 are signed off: the whole sign-off of each
 gives SIGNOFF PASS on the release layouts (routed DEF sha256
-`59a0a5ea...` and `dfaa8296...`), with the power goal of at most 128 mW
+`eb04eefd...` and `154ae5fb...`), with the power goal of at most 128 mW
 and no pending row. The ECO revision's frozen check passes with li1 and
 mcon frozen, so base wafers can be held after the contacts, and the
 metal-only change adds or moves no cell and no contact.
 
-The project's own checks pass (scan shift through all 16 chains, the
-four-state reset check, the floorplan check, the symbol order check, the
-recursion equivalence, the hand-off set check, the pad check and the ECO
-stage's contact checks on bad inputs, the ECO equivalence and the list of
-changed GDS layers) but one: the clock report's register spread at
-ss_100C_1v60 is 0.306 ns in both revisions, 0.006 ns over its target of
-0.3 ns, so `make signoff` ends with the two clock-report steps failed.
+The project's own checks pass on both revisions: the scan shift through
+all 16 chains, the four-state reset check, the floorplan check, the clock
+report (register spread 0.272 ns at ss_100C_1v60 against the target of
+0.3 ns), the symbol order check, the recursion equivalence, the hand-off
+set check, the pad check and the ECO stage's contact checks on bad inputs,
+the ECO equivalence and the list of changed GDS layers; `make signoff`
+passes all 16 steps. Release 1.3 (commit f2f2f77) missed the clock
+report's spread at ss_100C_1v60 (0.306 ns); release 1.3.1 differs from it
+only in the clock tree of the base and the wiring around it, which the
+route stage now balances on the parasitics that the clock report reads.
 
 The release notes in `doc/release.rst` list what is signed off, what is
 estimated and what stays open.
@@ -110,8 +117,8 @@ release's routed DEF.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed with their
-versions in `tools/README.rst`, Verilator, OpenROAD (pictures and the
-hand-off SPEF), Yosys (the recursion proofs), KLayout (GDS merge, the
+versions in `tools/README.rst`, Verilator, OpenROAD (pictures, the
+hand-off SPEF and the clock balance's SPEF), Yosys (the recursion proofs), KLayout (GDS merge, the
 hand-off check and the ECO's list of changed GDS layers), Python 3, patch, and the sky130A PDK with sky130_fd_sc_hd and the
 sky130_sram_macros. Only the `signoff` command's SIGNOFF PASS signs the
 block off.
