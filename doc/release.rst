@@ -70,8 +70,9 @@ ECO: cells added / moved               0 / 0           0 / 0
 ECO: contacts added / moved            0 / 0           0 / 0
 ECO: masks of the respin               7 (met1 to      7 (met1 to
                                        met4)           met4)
-ECO: extrinsic to page write, setup    +3.054 ns       +3.046 ns
-at ss
+ECO: extrinsic to page write, setup    +3.054 /        +3.046 /
+at ss / tt / ff                        +6.861 /        +6.862 /
+                                       +8.501 ns       +8.498 ns
 =====================================  ==============  ==============
 
 Misses and open items

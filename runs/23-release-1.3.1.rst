@@ -40,6 +40,21 @@ contacts::
   in the same place     288695
   CONTACTS SAME
 
+The ECO stage's extrinsic-to-page-write setup slack (reports
+``eco.path_before.rpt`` on the base and ``eco.path_after.rpt`` on the ECO
+revision, from ``u_inner_siso.u_llr.ext*`` to
+``u_interleaver.page_write_x*``), against release 1.3's after the ECO:
+
+============  ==========  ==========  ==============
+Corner        before      after       1.3, after
+============  ==========  ==========  ==============
+ss_100C_1v60  +8.906 ns   +3.046 ns   +3.054 ns
+tt_025C_1v80  +10.072 ns  +6.862 ns   +6.861 ns
+ff_n40C_1v95  +10.544 ns  +8.498 ns   +8.501 ns
+============  ==========  ==========  ==============
+
+The ECO takes 98 of the 1,473 spare cells, as in release 1.3.
+
 The route stage's two clock balances ended (reports
 ``route.balance.rpt`` and ``route.balance_extracted.rpt``)::
 
