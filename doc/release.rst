@@ -114,8 +114,11 @@ NOT-EQUIVALENT at ``scaled[0]``, and the whole faulty netlist
 INCONCLUSIVE after 801 s, so not passed), and the recursion fault check
 (the RTL proof finds the changed operand in ``tdec_inner_acs`` and the
 check fails; the netlist proof on it ended INCONCLUSIVE after 828 s). The
-sign-off record in ``runs/signoff.csv`` holds release 1.3's figures, and
-the release run's lie within its 2% (record check passed). Not run: a
+sign-off record in ``runs/signoff.csv`` held release 1.3's figures during
+the release run, whose figures lay within its 2% (record check passed);
+after the run it was renewed from the release layouts (``signoff run ...
+--only size,constrained,routing,power,placement,slack --record`` of each
+revision in the release clone). Not run: a
 metal-only ECO on base wafers of another process lot, any timing of the
 block inside a chip, a gate-level simulation with back-annotated delays, a
 current-density check, and any measurement of silicon.

@@ -10,7 +10,12 @@ of each and the project's own checks. It started at 15:07 UTC on
 
 The sign-off record in ``runs/signoff.csv`` held release 1.3's figures
 during the run, and the run's figures lay within its 2% (record check 18
-of 18 items in both revisions). The clone lies outside the project's
+of 18 items in both revisions). After the run the record was renewed
+from the release layouts: ``signoff run signoff/tdec.toml -D
+build=build/flow -j 8 --only size,constrained,routing,power,placement,slack
+--record`` in the release clone, and the same for the ECO revision, wrote
+10 figures each (power 122.706 and 122.587 mW, setup slack 0.312385 ns,
+hold slack 0.039174 ns). The clone lies outside the project's
 folder, so the sign-off command found no lock to compare there and gave
 ``lock`` as not applicable; ``signoff run ... --only lock`` of both
 revisions in the project's folder, whose locked files equal those of
