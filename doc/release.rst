@@ -106,7 +106,8 @@ Run and not run
 
 Run at the release commit: the release run above, and ``.ci/run`` from a
 clean clone with an empty ``HOME`` (``make ci``: 7 passed, 0 failed,
-558 s). Run on the working build of the same commit, whose routed DEFs
+558 s), and again on commit 175c204, after the release documents and the
+renewed record (7 passed, 0 failed, 521 s). Run on the working build of the same commit, whose routed DEFs
 and netlists equal the release run's: ``make eco-mask-layers-demo`` (exit
 1 on a GDS with one cell moved and on one with one contact moved, as
 required), the ECO fault check (both scalers EQUIVALENT, the faulty copy
