@@ -20,7 +20,7 @@ def label_errors(decision, level):
 
 
 def measure(job):
-    snr_db, rate, blocks, seed, taps, adapt, eco = job
+    snr_db, rate, blocks, seed, taps, adapt, eco, training_steps, data_steps = job
     transmitter = Transmitter(seed)
     channel = Channel(taps, snr_db, seed + 1)
 
@@ -35,7 +35,7 @@ def measure(job):
     for index, sample in enumerate(samples + [0] * CURSOR):
         block = index // BLOCK_SYMBOLS
         if index < len(samples):
-            ff_step, fb_step = TRAINING_STEPS if block == 0 else DATA_STEPS
+            ff_step, fb_step = training_steps if block == 0 else data_steps
             tag = {'position': index % BLOCK_SYMBOLS, 'training': block == 0, 'adapt': int(adapt),
                    'ff_step': ff_step, 'fb_step': fb_step, 'restart': False}
         else:
@@ -47,7 +47,7 @@ def measure(job):
     symbol_errors = 0
     label_bit_errors = 0
     bit_errors = [0] * ITERATIONS
-    failed = 0
+    failed = []
     for number, (bits, block_levels) in enumerate(plan[1:], start=1):
         block_outputs = outputs[number * BLOCK_SYMBOLS:(number + 1) * BLOCK_SYMBOLS]
         for output, level in zip(block_outputs, block_levels):
@@ -59,7 +59,8 @@ def measure(job):
 
         result = decode([output['soft'] for output in block_outputs], rate, observe, eco=eco)
         observe(ITERATIONS, result)
-        failed += result['bits'] != bits
+        if result['bits'] != bits:
+            failed.append(number)
     return snr_db, symbol_errors, label_bit_errors, bit_errors, failed
 
 
@@ -74,25 +75,42 @@ def main(arguments):
     parser.add_argument('--frozen', action='store_true', help='keep the initial coefficients')
     parser.add_argument('--workers', type=int, default=2)
     parser.add_argument('--eco', action='store_true', help='inner extrinsic values scaled by 3/4')
+    parser.add_argument('--runs', type=int, default=1,
+                        help='runs per point; run r takes the seeds seed + 2 r and seed + 2 r + 1')
+    parser.add_argument('--training-steps', type=int, nargs=2, default=list(TRAINING_STEPS), metavar=('FF', 'FB'),
+                        help='ff_step and fb_step of the training block')
+    parser.add_argument('--data-steps', type=int, nargs=2, default=list(DATA_STEPS), metavar=('FF', 'FB'),
+                        help='ff_step and fb_step of the data blocks')
     options = parser.parse_args(arguments)
 
     rate = RATE_HALF if options.rate == '1/2' else RATE_QUARTER
     bits_per_block = BLOCK_SYMBOLS if rate == RATE_HALF else BLOCK_SYMBOLS // 2
     taps = CHANNELS[options.channel]
     adapt = not options.frozen
-    jobs = [(snr, rate, options.blocks, options.seed, taps, adapt, options.eco) for snr in options.snr]
+    training_steps = tuple(options.training_steps)
+    data_steps = tuple(options.data_steps)
+    jobs = [(snr, rate, options.blocks, options.seed + 2 * run, taps, adapt, options.eco, training_steps, data_steps)
+            for snr in options.snr for run in range(options.runs)]
     with Pool(min(options.workers, len(jobs))) as pool:
-        rows = pool.map(measure, jobs)
+        results = pool.map(measure, jobs)
 
-    symbols = options.blocks * BLOCK_SYMBOLS
-    bits = options.blocks * bits_per_block
-    print('rate %s, channel %s %s, %d data blocks per point after one training block' % (
-        options.rate, options.channel, taps, options.blocks))
+    rows = []
+    for snr in options.snr:
+        mine = [result for result in results if result[0] == snr]
+        bit_errors = [sum(result[3][n] for result in mine) for n in range(ITERATIONS)]
+        rows.append((snr, sum(result[1] for result in mine), sum(result[2] for result in mine), bit_errors,
+                     [result[4] for result in mine]))
+
+    blocks = options.blocks * options.runs
+    symbols = blocks * BLOCK_SYMBOLS
+    bits = blocks * bits_per_block
+    print('rate %s, channel %s %s, %d data blocks per run after one training block, %d runs per point' % (
+        options.rate, options.channel, taps, options.blocks, options.runs))
     if options.eco:
         print('ECO revision: inner extrinsic values scaled by 3/4')
     if adapt:
         print('equalizer step shifts %d and %d in the training block, %d and %d after it' % (
-            TRAINING_STEPS + DATA_STEPS))
+            training_steps + data_steps))
     else:
         print('equalizer holds its initial coefficients')
     header = ['SNR dB', 'SER', 'uncoded BER']
@@ -102,8 +120,11 @@ def main(arguments):
         cells = ['%10.1f' % snr_db, '%10.4f' % (symbol_errors / symbols),
                  '%10.4f' % (label_bit_errors / (LABEL_BITS * symbols))]
         cells += ['%10.5f' % (errors / bits) for errors in bit_errors]
-        cells.append('%7d/%d' % (failed, options.blocks))
+        cells.append('%7d/%d' % (sum(len(run) for run in failed), blocks))
         print('  '.join(cells))
+    print('data blocks left with errors after the last iteration, numbered from 1 after the training block, by run')
+    for snr_db, _, _, _, failed in rows:
+        print('%10.1f  %s' % (snr_db, '  '.join(','.join(str(n) for n in run) or '-' for run in failed)))
     return 0
 
 
