@@ -280,7 +280,8 @@ The front end may deliver samples 7, 8 or 9 cycles apart, as its timing
 recovery jitters about a clock edge, within the rules of :doc:`interface`.
 A block that ``tdec`` discards (spacing error, early ``in_sync`` or its
 timing) is reported in the status packet of the next accepted block, and the
-next good block is accepted.
+next good block is accepted, or after an early ``in_sync`` the one after it
+(specification, Block acceptance).
 
 Revisions
 ---------

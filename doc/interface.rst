@@ -67,8 +67,12 @@ changes them.
 ===  ================  =========  ========  ==============================================
 Tag  Name              Bits       Default   Effect
 ===  ================  =========  ========  ==============================================
-0    ``ff_step``       [3:0]      9         feedforward step shift (mu_ff)
-1    ``fb_step``       [3:0]      5         feedback step shift (mu_fb)
+0    ``ff_step``       [3:0]      9         feedforward step shift (mu_ff);
+                                            data blocks: 12 (specification,
+                                            Decoding performance)
+1    ``fb_step``       [3:0]      5         feedback step shift (mu_fb);
+                                            data blocks: 11 (specification,
+                                            Decoding performance)
 2    ``outer_rate``    [0]        0         0: rate 1/2, 1: rate 1/4
 3    ``training``      [0]        0         1: blocks carry the training sequence
                                             in all 1,024 positions
@@ -106,7 +110,8 @@ Status packet
 ====  ======  ===========================================================
 Byte  Bits    Field
 ====  ======  ===========================================================
-0     7:0     sequence number of the block, from 0 after reset, wrapping
+0     7:0     number of blocks accepted since reset before this one,
+              modulo 256 (discarded blocks take no number)
 1     0       rate (1: rate 1/4)
 1     1       training block
 1     2       at least one block was discarded since the previous block
@@ -138,6 +143,7 @@ While the internal reset is asserted no input word is accepted and every
 output is 0. ``rst_n`` low forces the outputs to 0 at once. If ``rst_n`` is
 first sampled high at edge r, the internal reset is released after edge r + 1,
 and the first input word that is accepted is the one sampled at edge r + 2.
+With ``test_mode`` high it is the word sampled at edge r.
 After the release the block is in its reset state: no block is in flight, the
 configuration has its defaults, the equalizer has its initial coefficients and
 the next block with ``in_sync`` is received normally. Blocks in flight when

@@ -205,12 +205,14 @@ average in every update, and the feedback taps then drift together in
 decision-directed operation (290 to 682 wrong decisions per block in the
 model, against 2 to 6 with rounding).
 
-An update is made only for a symbol that belongs to a block and only while
-``adapt`` is 1 for that block. Samples outside blocks and flush samples still
-move through the delay lines. A restart sets the initial coefficients before
-the block's first soft symbol and drops the two updates still in flight, so
-the block's first two soft symbols are both computed with the initial
-coefficients. After reset every delay line reads as zero.
+An update is made only for a symbol that belongs to a block, only while
+``adapt`` is 1 for that block, and with that block's ``ff_step`` and
+``fb_step``. Samples outside blocks and flush samples still move through the
+delay lines. A restart sets the initial coefficients before the block's first
+soft symbol and drops the two updates still in flight, so the block's first
+two soft symbols are both computed with the initial coefficients. After reset
+every delay line reads as zero. The decisions of the ``CURSOR`` sequences
+after reset that compute no symbol (q = 1) enter the feedback line.
 
 Flush
 ~~~~~
@@ -441,9 +443,11 @@ Decoding performance
 
 The reference model decodes blocks at rate 1/2 on a multipath channel (taps
 0.12 at -3 symbols, 1.0 at 0, -0.2 at 2, 0.1 at 7, 0.12 at 24 and -0.08 at 45)
-after one training block, with six data blocks per point. Five iterations
-correct every block from 12 dB on, where one symbol in 2.4 is sliced wrongly
-and the uncoded bit error rate is 0.21. The table was made by
+after one training block, with six data blocks per point. The SNR is the
+signal power at the sampler over the noise variance per sample. The training
+block runs at ff_step 7 and fb_step 4, the data blocks at 12 and 11. Five
+iterations correct every block from 13 dB on, where one symbol in 2.7 is
+sliced wrongly and the uncoded bit error rate is 0.19. The table was made by
 ``python3 model/performance.py`` at commit ff5e3af. Its columns give the
 bit error rate after each iteration and the blocks left with errors after
 the fifth.
@@ -453,11 +457,27 @@ SNR dB  SER     uncoded BER  iter 1    iter 2    iter 3    iter 4    iter 5    f
 ======  ======  ===========  ========  ========  ========  ========  ========  ===========
 10      0.503   0.255        0.145     0.089     0.075     0.051     0.038     5 of 6
 11      0.462   0.236        0.100     0.032     0.013     0.0047    0.0028    3 of 6
-12      0.415   0.213        0.048     0.0031    0         0         0         0 of 6
+12      0.415   0.213        0.048     0.0031    0         0         0         0 of 6 [#]_
 13      0.369   0.189        0.012     0         0         0         0         0 of 6
 14      0.323   0.166        0.0021    0         0         0         0         0 of 6
 16      0.221   0.115        0         0         0         0         0         0 of 6
 ======  ======  ===========  ========  ========  ========  ========  ========  ===========
+
+.. [#] One run of six data blocks. Over 16 runs of 16 data blocks, 34 of 256
+   blocks keep errors at 12 dB, about one block in eight, and none at 13 or
+   14 dB (``python3 model/performance.py --snr 12 13 14 --runs 16 --blocks
+   16`` at commit 69961bf).
+
+Data blocks need ff_step 12 and fb_step 11, because at the defaults the
+decision-directed equalizer drifts within a few blocks: with 9 and 5
+throughout, the first data block that keeps errors is the 3rd or 4th at 12
+dB, the 4th to 7th at 14 dB and the 8th to 14th at 16 dB, and nearly every
+later one keeps errors too (``--snr 12 13 14 16 --runs 4 --blocks 16
+--training-steps 9 5 --data-steps 9 5``, same commit). With 12 and 11 the
+figures hold for at least 16 data blocks after a training block. The drift
+is slower but not gone: over 8 runs of 64 data blocks, no block keeps errors
+at 14 dB, and 28 of 512 do at 13 dB, the first of them the 18th of its run
+(``--snr 13 14 --runs 8 --blocks 64``, same commit).
 
 The first versions of the recursion modules ``tdec_inner_acs`` and
 ``tdec_outer_acs`` are the frozen reference of the recursions. No
@@ -524,12 +544,16 @@ lower limit.
 
 The second limit serves the block after a discarded one. After one block
 discarded for a spacing error, an early sync or its timing, the next block
-that is on time with respect to it is accepted. It ends at least 16,368
-cycles after the last accepted block if the discarded block was complete, and
-at least 14,745 if an early ``in_sync`` cut the discarded block after 820
-samples or more at the nominal spacing (819 give 14,744). A block is in flight from its acceptance to the end of
-its slot 9, at edges t to t + 16,575 for a block whose last sample was
-sampled at edge t. Blocks in flight are never dropped.
+that is on time with respect to it is accepted, except after an early
+``in_sync`` that cut the discarded block after 17 to 819 samples at the
+nominal spacing: the block that starts at that ``in_sync`` is discarded as
+late, and the one after it is accepted. The accepted block ends at least
+16,368 cycles after the last accepted block if the discarded block was
+complete, and at least 14,745 if an early ``in_sync`` cut the discarded block
+after 820 samples or more at the nominal spacing (819 give 14,744). A block
+is in flight from its acceptance to the end of its slot 9, at edges t to t +
+16,575 for a block whose last sample was sampled at edge t. Blocks in flight
+are never dropped.
 
 Discards (early sync, spacing error, late) are counted and reported in the
 status packet of the next accepted block.
@@ -971,9 +995,9 @@ The outer SISO and pass O5 compute as in the base revision, from the scaled
 inner values that they read, and the latency, the ports and the schedule do
 not change.
 
-On the channel of `Decoding performance`_ the scaling lowers the bit error
-rate where five iterations do not yet correct every block. The table was
-made by ``python3 model/performance.py --eco --snr 10 11 12`` at commit
+On the channel and with the steps of `Decoding performance`_ the scaling
+lowers the bit error rate where five iterations do not yet correct every
+block. The table was made by ``python3 model/performance.py --eco --snr 10 11 12`` at commit
 3f4da94, with the base revision's figures from the table above.
 
 ======  ==================  ==================  ==================
