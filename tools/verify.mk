@@ -12,23 +12,22 @@ VERIFY_MODELS := -DFUNCTIONAL -DUNIT_DELAY= \
 # four-state simulation: file list, top, log, plusargs
 verify_sim = $(VERIFY_SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps --threads 1 $(4) > $(3) 2>&1
 
-# reset check: every register starts unknown
+# reset check: every register starts unknown, and the run goes on through
+# the first block's data and status packet
 XCHECK_NETLIST ?= build/flow/synth/tdec.v
-XCHECK_CYCLES ?= 600
-XCHECK_DIR := $(VERIFY_BUILD)/xcheck
+XCHECK_CYCLES ?= 27000
+XCHECK_VIEWS ?= rtl netlist
+XCHECK_DIR ?= $(VERIFY_BUILD)/xcheck
 
-.PHONY: xcheck xcheck-packet scan-check
+.PHONY: xcheck scan-check
 
-# The packet run goes on through the first data and status packet of a block.
-xcheck-packet: XCHECK_CYCLES := 25000
-xcheck-packet: XCHECK_DIR := $(VERIFY_BUILD)/xcheck_packet
-
-xcheck xcheck-packet:
+xcheck:
+	@test -n "$(strip $(XCHECK_VIEWS))" || { echo "xcheck: no view to run"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
-	@test -f $(XCHECK_NETLIST) || { echo "xcheck: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@case " $(XCHECK_VIEWS) " in *" netlist "*) test -f $(XCHECK_NETLIST) || { echo "xcheck: no netlist $(XCHECK_NETLIST)"; exit 1; };; esac
 	@printf '%s\n' $(VERIFY_MODELS) $(VERIFY_RTL) tests/xcheck/tdec_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	@printf '%s\n' $(VERIFY_MODELS) $(XCHECK_NETLIST) tests/xcheck/tdec_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
-	@failed=0; for view in rtl netlist; do \
+	@failed=0; for view in $(XCHECK_VIEWS); do \
 	  $(call verify_sim,$(XCHECK_DIR)/$$view.f,tdec_xcheck_tb,$(XCHECK_DIR)/$$view.log,+cycles=$(XCHECK_CYCLES)); status=$$?; \
 	  echo "$$view: $$(grep -h '^xcheck:' $(XCHECK_DIR)/$$view.log)"; \
 	  grep -h '^ERROR' $(XCHECK_DIR)/$$view.log | head -5; \
