@@ -25,8 +25,8 @@ include tools/tools.mk
 
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/cut_resistance.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
 
-.PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan FORCE
-.PHONY: power-check views view-slack clock-report scan-check xcheck signoff signoff-run ci ci-signoff run-pictures unit
+.PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan check-floorplan-demo FORCE
+.PHONY: power-check views view-slack clock-report scan-check xcheck xcheck-demo signoff signoff-run ci ci-signoff run-pictures unit
 .PHONY: recursion-run recursion-equivalence recursion-equivalence-fault
 .DELETE_ON_ERROR:
 
@@ -204,9 +204,34 @@ DIE_AREA_LIMIT := 3333000
 # placements and pins.
 OUTLINE_REFERENCE ?=
 
+# each region's density at placement, with scan cells in place, at most 60%
+# (review finding R7)
+REGION_DENSITY_LIMIT := 0.60
+DENSITY_REPORT := $(BUILD)/reports/place.density.rpt
+
 check-floorplan: $(BUILD)/place.odb
 	FLOW_BUILD=$(BUILD) python3 flow/check_floorplan.py $(BUILD)/floorplan.def $(BUILD)/place.def flow/settings.tcl \
-	  --die-area-limit $(DIE_AREA_LIMIT) $(if $(OUTLINE_REFERENCE),--reference $(OUTLINE_REFERENCE))
+	  --die-area-limit $(DIE_AREA_LIMIT) --densities $(DENSITY_REPORT) --density-limit $(REGION_DENSITY_LIMIT) \
+	  $(if $(OUTLINE_REFERENCE),--reference $(OUTLINE_REFERENCE))
+
+# The floorplan check must fail on a copy of the density report in which
+# the band is filled to 74%, as in the failing case of review finding R7.
+FLOORPLAN_DEMO := $(BUILD)/floorplan_demo
+
+check-floorplan-demo: $(BUILD)/place.odb
+	@rm -rf $(FLOORPLAN_DEMO) && mkdir -p $(FLOORPLAN_DEMO)
+	@awk '$$1 == "band" { $$3 = sprintf("%.0f", 0.74 * $$2); $$4 = "0.740" } { print }' $(DENSITY_REPORT) > $(FLOORPLAN_DEMO)/place.density.rpt
+	@grep -q '^band .* 0.740$$' $(FLOORPLAN_DEMO)/place.density.rpt
+	@FLOW_BUILD=$(BUILD) python3 flow/check_floorplan.py $(BUILD)/floorplan.def $(BUILD)/place.def flow/settings.tcl \
+	  --die-area-limit $(DIE_AREA_LIMIT) --densities $(FLOORPLAN_DEMO)/place.density.rpt --density-limit $(REGION_DENSITY_LIMIT) \
+	  > $(FLOORPLAN_DEMO)/check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|pass  density|pass  regions)' $(FLOORPLAN_DEMO)/check.log; tail -1 $(FLOORPLAN_DEMO)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  density band ' $(FLOORPLAN_DEMO)/check.log && \
+	     [ "$$(grep -c '^FAIL' $(FLOORPLAN_DEMO)/check.log)" -eq 1 ]; then \
+	    echo "check-floorplan-demo: the check fails on the band at 74%, as required"; \
+	  else \
+	    echo "check-floorplan-demo: the check did not fail on the band alone (exit $$status)"; exit 1; \
+	  fi
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff-early
@@ -433,6 +458,26 @@ xcheck: $(BUILD)/route.odb
 	$(MAKE) --no-print-directory -f tools/verify.mk xcheck VERIFY_BUILD=$(BUILD)/verify \
 	  XCHECK_NETLIST=$(BUILD)/route.v
 
+# The four-state check must fail on a copy of the RTL in which the equalizer's
+# first sequence after reset no longer writes the initial coefficients, so
+# that its gated coefficient storage stays unknown (design review P3).
+XCHECK_DEMO := $(BUILD)/xcheck_demo
+XCHECK_BAD := tests/xcheck/startup_write_removed.patch
+
+xcheck-demo:
+	@rm -rf $(XCHECK_DEMO) && mkdir -p $(XCHECK_DEMO)
+	@cp -r rtl $(XCHECK_DEMO)/rtl
+	@patch -p1 -s -d $(XCHECK_DEMO) --no-backup-if-mismatch < $(XCHECK_BAD)
+	@$(MAKE) --no-print-directory -f tools/verify.mk xcheck VERIFY_BUILD=$(XCHECK_DEMO)/verify XCHECK_VIEWS=rtl \
+	  VERIFY_RTL="$(addprefix $(XCHECK_DEMO)/,$(RTL_FILES))" > $(XCHECK_DEMO)/demo.log 2>&1; status=$$?; \
+	  cat $(XCHECK_DEMO)/demo.log; \
+	  if [ $$status -ne 0 ] && grep -q '^rtl: XCHECK FAIL' $(XCHECK_DEMO)/demo.log && \
+	     grep -q 'unknown out_data' $(XCHECK_DEMO)/verify/xcheck/rtl.log; then \
+	    echo "xcheck-demo: the check fails on the bad RTL, as required"; \
+	  else \
+	    echo "xcheck-demo: the check did not fail on the bad RTL with an unknown output (exit $$status)"; exit 1; \
+	  fi
+
 # Each step runs even after one has failed, and the target fails at the end
 # if any did.
 run_steps = failed=""; passes=0; fails=0; \
@@ -455,7 +500,7 @@ signoff-run: views
 	@tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff: all views
-	@$(call run_steps,signoff-run scan-check xcheck check-floorplan clock-report order-check handoff-check pad-check-demo \
+	@$(call run_steps,signoff-run scan-check xcheck xcheck-demo check-floorplan check-floorplan-demo clock-report order-check handoff-check pad-check-demo \
 	  eco-signoff-run eco-equivalence eco-scan-check eco-xcheck eco-clock-report eco-handoff-check eco-mask-layers \
 	  eco-contacts-demo)
 
@@ -484,7 +529,7 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/dfe run FB_TAPS=48 BUILD=$(abspath $(BUILD))/unit/dfe
 
 ci:
-	@$(call run_steps,ci-signoff ci-flow equivalence early check-floorplan unit order-check)
+	@$(call run_steps,ci-signoff ci-flow equivalence early check-floorplan check-floorplan-demo unit order-check)
 
 # small copies of the pictures for the run records
 RUN_PICTURE_WIDTH := 900

@@ -369,6 +369,36 @@ def check_reference(design, reference, master, check):
                   f"{len(reference.pin_text)} pins, {len(differ)} differ {differ[:3]}")
 
 
+REGIONS = ["band", "south_west", "north_channel", "south_channel", "west_of_north", "east_of_rows"]
+
+
+def check_densities(path, limit, check):
+    """Each region's density at placement, from the placement stage's report."""
+    try:
+        lines = [line.split() for line in open(path) if line.strip()]
+    except OSError as error:
+        check.verdict("region densities", False, f"no report: {error}")
+        return
+    if not lines or lines[0] != ["region", "rows", "um2", "cells", "um2", "density"]:
+        check.verdict("region densities", False, f"{path} has no header")
+        return
+    densities = {}
+    for words in lines[1:]:
+        try:
+            name, rows, cells, density = words[0], float(words[1]), float(words[2]), float(words[3])
+        except (IndexError, ValueError):
+            check.verdict("region densities", False, f"unparsed line {' '.join(words)!r} in {path}")
+            continue
+        if len(words) != 4 or name in densities:
+            check.verdict("region densities", False, f"unparsed or repeated line {' '.join(words)!r} in {path}")
+            continue
+        densities[name] = density
+        check.verdict(f"density {name}", density <= limit,
+                      f"{density:.3f} ({cells:,.0f} of {rows:,.0f} um2 of rows), limit {limit}")
+    missing = [name for name in REGIONS if name not in densities]
+    check.verdict("regions reported", not missing, f"{len(densities)} regions, missing {missing}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules of the block, on its DEFs and layout settings.")
     parser.add_argument("floorplan_def")
@@ -376,6 +406,8 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("--die-area-limit", type=float, help="largest die area in um2")
     parser.add_argument("--reference", help="DEF of an earlier release whose die, macros and pins must recur")
+    parser.add_argument("--densities", help="region density report of the placement stage")
+    parser.add_argument("--density-limit", type=float, default=0.60, help="largest density of a region at placement")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     sizes = read_lef_sizes([settings["cell_lef"], settings["sram_lef"]])
@@ -388,6 +420,8 @@ def main():
     check_pins(placed, settings, boxes, check)
     check_supply(placed, settings, check)
     check_chains(placed, settings, check)
+    if args.densities:
+        check_densities(args.densities, args.density_limit, check)
     if args.reference:
         check_reference(placed, Def(args.reference), settings["macro_master"], check)
     print(f"{check.failures} failed")

@@ -7,7 +7,12 @@ module tdec_xcheck_tb;
   localparam int CHECK_DELAY = 2;
   localparam int SYMBOL_CYCLES = 8;
   localparam int LONG_GAP_EVERY = 37;
-  localparam int DEFAULT_CYCLES = 600;
+  // the first block's last sample comes about 8,230 cycles after the release, its
+  // data packet (rate 1/4, 64 bytes) 15,193 cycles after that and its status
+  // packet 1,024 cycles later, so 27,000 cycles take in both packets
+  localparam int DEFAULT_CYCLES = 27000;
+  localparam int DATA_BYTES = 64;
+  localparam int STATUS_BYTES = 8;
   localparam int REPORT_LIMIT = 10;
 
   logic clk;
@@ -45,6 +50,10 @@ module tdec_xcheck_tb;
   int errors;
   int checks;
   int samples;
+  int data_packets;
+  int data_bytes;
+  int status_packets;
+  int status_bytes;
 
   initial begin
     clk = 1'b0;
@@ -79,6 +88,16 @@ module tdec_xcheck_tb;
       if ($isunknown(out_data)) begin
         flag($sformatf("unknown out_data %b with out_valid %b", out_data, out_valid));
       end
+      // bytes and packets that reached the pins, counted only when known
+      if (out_valid === 1'b1) begin
+        if (out_status === 1'b1) begin
+          status_bytes++;
+          status_packets += (out_start === 1'b1);
+        end else if (out_status === 1'b0) begin
+          data_bytes++;
+          data_packets += (out_start === 1'b1);
+        end
+      end
     end
   end
 
@@ -112,6 +131,10 @@ module tdec_xcheck_tb;
     errors = 0;
     checks = 0;
     samples = 0;
+    data_packets = 0;
+    data_bytes = 0;
+    status_packets = 0;
+    status_bytes = 0;
     rst_n = 1'b0;
     in_data = '0;
     in_valid = 1'b0;
@@ -139,9 +162,16 @@ module tdec_xcheck_tb;
       end
     end
 
-    $display("xcheck: %0d edges after release, %0d samples, %0d checks, %0d unknown or wrong outputs", edge_count - release_edge, samples, checks, errors);
+    $display("xcheck: %0d edges after release, %0d samples, %0d checks, %0d unknown or wrong outputs, %0d data packets (%0d bytes), %0d status packets (%0d bytes)",
+             edge_count - release_edge, samples, checks, errors, data_packets, data_bytes, status_packets, status_bytes);
     if (checks == 0) begin
       $error("no output was checked");
+      errors++;
+    end
+    // the run must carry the first block's data and status packet to the pins
+    if (data_packets < 1 || data_bytes < DATA_BYTES || status_packets < 1 || status_bytes < STATUS_BYTES) begin
+      $error("the run ended before the first block's data packet (%0d of %0d bytes) and status packet (%0d of %0d bytes) were sent",
+             data_bytes, DATA_BYTES, status_bytes, STATUS_BYTES);
       errors++;
     end
     if (errors == 0) begin
