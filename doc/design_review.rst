@@ -83,9 +83,12 @@ column names the test or run in this repository that covers the finding.
      - Cells may also use the edge channels. The outline is computed from the
        synthesized area, and the floorplan script reports each region's
        density with scan cells in place, at most 60% at placement.
-     - Floorplan check in CI (``make check-floorplan``) and the placement
-       record with region densities and congestion
-       (``runs/03-placement.rst``).
+     - Floorplan check in CI (``make check-floorplan``), which fails any
+       region above 60% at placement and is seen to fail on a band at 74%
+       (``make check-floorplan-demo``). Release 1.3.1's layout: at most
+       59.5%, west of the north row (run record Four-state reset check and
+       region densities). The placement record with region densities and
+       congestion (``runs/03-placement.rst``).
    * - R8
      - Each inner extrinsic output forks to a north and a south page, so
        scaling beside the page multiplexers needs four scalers, about 160
@@ -269,7 +272,12 @@ The plan was changed for each finding.
        equalizer's coefficients do in release 1.0.
      - The testbench's run ``reset``, which resets the block in the middle
        of a block and then decodes two more, and the four-state reset check
-       on RTL and netlist (``make xcheck``).
+       on RTL and routed netlist (``make xcheck``, ``make eco-xcheck``),
+       which runs from reset through the first block's data and status
+       packet and is seen to fail on RTL whose equalizer skips that write
+       (``make xcheck-demo``). Both revisions of release 1.3.1 pass with no
+       unknown output (run record Four-state reset check and region
+       densities).
 
 The review found no fault in: reading and rewriting one window row in one
 cycle, the backward tap's row being overwritten on the edge that samples it,

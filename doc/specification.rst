@@ -783,10 +783,11 @@ Inputs ``in_*`` are on the west edge and outputs ``out_*`` on the east edge
 are on the south edge west of ``u_sym2`` (met2), and ``clk`` enters in the
 gap between ``u_sym2`` and ``u_ext2``, under the centre of the band.
 
-At placement the densities with scan cells in place are 55.6% in the band,
-52.5% in the south-west corner, 55.9% west of the north row, 54.4% east of the
-rows and under 10% in the edge channels, against the limit of 60% (review
-finding R7).
+At placement the densities with scan cells in place are 57.4% in the band,
+52.9% in the south-west corner, 59.5% west of the north row, 45.2% east of
+the rows and at most 10% in the edge channels and the gaps between macros,
+against the limit of 60% (review finding R7; layout of release 1.3.1). The
+floorplan check fails any region above that limit.
 
 Power grid
 ----------

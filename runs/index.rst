@@ -254,6 +254,10 @@ Record                  Content
 23-release-1.3.1        release 1.3.1: ``make signoff`` from a fresh
                         clone, both whole sign-off runs and the project's
                         checks, the fault runs
+24-reset-density        the four-state reset check through the first
+                        block's packets and the floorplan check on each
+                        region's density, on the release 1.3.1 layouts,
+                        with their failing cases
 ======================  ==================================================
 
 ``layout.png`` and ``placement.png`` are made by ``make run-pictures`` from

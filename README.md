@@ -49,6 +49,8 @@ sign-off" the ECO revision's.
 | Spare cells: 81 grid groups of 16 and a cluster of 177 at the extrinsic registers, in their places of release 1.2 | | 1,473 cells, 10,791 um2 | 98 taken (82 for the scaler, 16 output buffers) | place and ECO stages |
 | Contacts on spare outputs (`L1M1_PR_C`, inner met1 tracks, each inside its pin) | every open spare output | 1,295 | 98 of them on the scaler's nets | global route and route stages, `make pad-check-demo` |
 | Die, outline limit of the specification, held from release 1.0 with its macros and pins | <= 3,333,000 um2 | 2,307.36 x 1,444.32 um, 3,332,566 um2 | same | sign-off, `make check-floorplan` |
+| Region density at placement, scan cells in place (review finding R7) | <= 60% each region | 59.5% west of the north row, 57.4% band, 52.9% south-west, 45.2% east of the rows | the base's placement (no cell added or moved) | `make check-floorplan` (record Reset and density checks) |
+| Four-state reset check from reset through the first block's data and status packet, RTL and routed netlist (review finding P3) | no unknown output | pass: 64 data and 8 status bytes, 0 unknown | pass, same | `make xcheck`, `make eco-xcheck` (record Reset and density checks) |
 | Register clock spread (project's clock report) | <= 0.3 ns | 0.272 ns at ss, 0.183 tt, 0.149 ff (release 1.3: 0.306 at ss, missed) | 0.273 ns at ss, 0.183 tt, 0.149 ff | `make clock-report` |
 | SRAM clock pins against mean register arrival | within 0.2 ns | 0.136 ns at ss, 0.088 tt, 0.065 ff | 0.136 ns at ss, 0.088 tt, 0.065 ff | `make clock-report` |
 | DRC, LVS, antennas, router check | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | sign-off |
@@ -102,14 +104,17 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, testbench, coverage and mutant
 checks, the flow through global placement with its checks, the equivalence
 check of that netlist against the RTL, the early sign-off checks on the
-placed design, the floorplan check, the unit testbenches and the symbol
-order check. `make` rebuilds every result from the committed files, to GDS,
+placed design, the floorplan check with each region's density at
+placement and its failing case (`make check-floorplan-demo`), the unit
+testbenches and the symbol order check. `make` rebuilds every result from the committed files, to GDS,
 for both revisions, with each revision's hand-off set (`make views` and
 `make eco`, described in `doc/integration.rst`), and the list of GDS
 layers in which the ECO revision differs (`make eco-mask-layers`); `make
 signoff` runs the whole sign-off of both and the project's own checks on
-them, among them the spare pads' check and the ECO stage's contact checks
-on bad inputs (`make pad-check-demo`, `make eco-contacts-demo`). `make
+them, among them the four-state reset check, the floorplan check, the
+spare pads' check and the ECO stage's contact checks on bad inputs (`make
+xcheck-demo`, `make check-floorplan-demo`, `make pad-check-demo`, `make
+eco-contacts-demo`). `make
 power-check` runs the sign-off's power check alone on the routed layout and
 splits the power by unit and register group, and `make check-floorplan
 OUTLINE_REFERENCE=DEF` compares the die, macros and pins with an earlier
