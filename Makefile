@@ -26,7 +26,7 @@ include tools/tools.mk
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/cut_resistance.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: all synth floorplan global_place scan_stitch place cts global_route route gds ir picture ci-flow equivalence early check-floorplan check-floorplan-demo FORCE
-.PHONY: power-check views view-slack clock-report scan-check xcheck xcheck-demo signoff signoff-run ci ci-signoff run-pictures unit
+.PHONY: power-check views view-slack clock-report scan-check xcheck ci-xcheck xcheck-demo signoff signoff-run ci ci-signoff run-pictures unit
 .PHONY: recursion-run recursion-equivalence recursion-equivalence-fault
 .DELETE_ON_ERROR:
 
@@ -458,6 +458,11 @@ xcheck: $(BUILD)/route.odb
 	$(MAKE) --no-print-directory -f tools/verify.mk xcheck VERIFY_BUILD=$(BUILD)/verify \
 	  XCHECK_NETLIST=$(BUILD)/route.v
 
+# the same check in CI, on the RTL and the scan-stitched netlist of CI's flow
+ci-xcheck: $(BUILD)/scan_stitch.odb
+	$(MAKE) --no-print-directory -f tools/verify.mk xcheck VERIFY_BUILD=$(BUILD)/verify_ci \
+	  XCHECK_NETLIST=$(BUILD)/scan_stitch.v
+
 # The four-state check must fail on a copy of the RTL in which the equalizer's
 # first sequence after reset no longer writes the initial coefficients, so
 # that its gated coefficient storage stays unknown (design review P3).
@@ -529,7 +534,7 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/dfe run FB_TAPS=48 BUILD=$(abspath $(BUILD))/unit/dfe
 
 ci:
-	@$(call run_steps,ci-signoff ci-flow equivalence early check-floorplan check-floorplan-demo unit order-check)
+	@$(call run_steps,ci-signoff ci-flow ci-xcheck xcheck-demo equivalence early check-floorplan check-floorplan-demo unit order-check)
 
 # small copies of the pictures for the run records
 RUN_PICTURE_WIDTH := 900
