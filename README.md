@@ -102,7 +102,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks, the flow through global placement with its checks, the equivalence
+checks, the flow through global placement with its checks, the four-state
+reset check on the RTL and that flow's netlist with its failing case
+(`make ci-xcheck`, `make xcheck-demo`), the equivalence
 check of that netlist against the RTL, the early sign-off checks on the
 placed design, the floorplan check with each region's density at
 placement and its failing case (`make check-floorplan-demo`), the unit
