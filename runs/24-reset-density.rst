@@ -7,10 +7,11 @@ in which no block completes, so every output that it checked came from the
 byte packer's reset flops. The floorplan check (review finding R7)
 compared only the whole core's utilization with 0.60 and read no region's
 density. Both now check the review's case. This record gives their runs on
-the layouts of release 1.3.1, rebuilt by ``make`` at commit 2ae3207 in the
+the layouts of release 1.3.1, rebuilt by ``make`` at commit f086899 in the
 working build folder with 8 threads: routed DEF sha256 ``eb04eefd...``
 (base) and ``154ae5fb...`` (ECO), routed netlists ``3ad33411...`` and
-``2acf7e1a...``, each equal to the release run's. No layout changed.
+``2acf7e1a...``, each equal to the release run's. The checks of commit
+2ae3207 were run on them. No layout changed.
 
 Four-state reset check
 ----------------------
@@ -94,6 +95,25 @@ Where the checks run
 --------------------
 
 ``make signoff`` runs ``xcheck``, ``xcheck-demo``, ``check-floorplan``,
-``check-floorplan-demo`` and ``eco-xcheck`` among its 18 steps, and
-``make ci`` runs ``check-floorplan`` and ``check-floorplan-demo`` on its
-own placement.
+``check-floorplan-demo`` and ``eco-xcheck`` among its 18 steps. It was run
+once from a fresh clone of commit 2ae3207 with an empty build folder,
+00:08 to 01:18 UTC on 2026-12-22: 18 passed, 0 failed. Both whole
+sign-offs gave SIGNOFF PASS (base 29 passed, ECO 30 passed; lock not
+applicable in the clone, and ``--only lock`` passed for both revisions in
+the project folder). The check outputs above recur there, and the routed
+DEFs are again ``eb04eefd...`` and ``154ae5fb...``.
+
+``make ci`` runs ``ci-xcheck`` (the four-state check on the RTL and on the
+scan-stitched netlist of CI's own flow), ``xcheck-demo``,
+``check-floorplan`` and ``check-floorplan-demo``. ``.ci/run`` with an empty
+HOME on a clean clone of commit 365e443 passed all 10 steps in 442 s.
+
+Weaknesses
+----------
+
+* The four-state check follows one training block at rate 1/4 to its
+  packets. A reset in the middle of a block is covered by the testbench's
+  run ``reset`` in two-state simulation, not by this check.
+* The check reads unknown values at the pins only. It does not compare the
+  bytes with the model; the testbench does that.
+* The region west of the north row is at 0.595 against 0.60.

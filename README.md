@@ -76,12 +76,17 @@ mcon frozen, so base wafers can be held after the contacts, and the
 metal-only change adds or moves no cell and no contact.
 
 The project's own checks pass on both revisions: the scan shift through
-all 16 chains, the four-state reset check, the floorplan check, the clock
-report (register spread 0.272 ns at ss_100C_1v60 against the target of
-0.3 ns), the symbol order check, the recursion equivalence, the hand-off
-set check, the pad check and the ECO stage's contact checks on bad inputs,
-the ECO equivalence and the list of changed GDS layers; `make signoff`
-passes all 16 steps. Release 1.3 (commit f2f2f77) missed the clock
+all 16 chains, the four-state reset check from reset through the first
+block's data and status packet, the floorplan check with each region's
+density at placement (at most 59.5% against 60%), the clock report
+(register spread 0.272 ns at ss_100C_1v60 against the target of 0.3 ns),
+the symbol order check, the recursion equivalence, the hand-off set
+check, the failing cases of the four-state, floorplan, pad and ECO contact
+checks on bad inputs, the ECO equivalence and the list of changed GDS
+layers. The release run passed the 16 steps that `make signoff` had then;
+with the four-state and floorplan checks' failing cases it has 18, which
+passed from a fresh clone of commit 2ae3207 on the same layouts (record
+Reset and density checks). Release 1.3 (commit f2f2f77) missed the clock
 report's spread at ss_100C_1v60 (0.306 ns); release 1.3.1 differs from it
 only in the clock tree of the base and the wiring around it, which the
 route stage now balances on the parasitics that the clock report reads.
