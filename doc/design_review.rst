@@ -86,8 +86,8 @@ column names the test or run in this repository that covers the finding.
      - Floorplan check in CI (``make check-floorplan``), which fails any
        region above 60% at placement and is seen to fail on a band at 74%
        (``make check-floorplan-demo``). Release 1.3.1's layout: at most
-       59.5%, west of the north row (run record Four-state reset check and
-       region densities). The placement record with region densities and
+       59.5%, west of the north row (run record Reset and density
+       checks). The placement record with region densities and
        congestion (``runs/03-placement.rst``).
    * - R8
      - Each inner extrinsic output forks to a north and a south page, so
@@ -275,9 +275,9 @@ The plan was changed for each finding.
        on RTL and routed netlist (``make xcheck``, ``make eco-xcheck``),
        which runs from reset through the first block's data and status
        packet and is seen to fail on RTL whose equalizer skips that write
-       (``make xcheck-demo``). Both revisions of release 1.3.1 pass with no
-       unknown output (run record Four-state reset check and region
-       densities).
+       (``make xcheck-demo``). CI runs it on the RTL and its own stitched
+       netlist (``make ci-xcheck``). Both revisions of release 1.3.1 pass
+       with no unknown output (run record Reset and density checks).
 
 The review found no fault in: reading and rewriting one window row in one
 cycle, the backward tap's row being overwritten on the edge that samples it,
